@@ -41,7 +41,7 @@ PCC_SYNTH_INPUTS_top = $(PCC_COMMON_INPUTS) $(PCC_CONFIG_top) $(PCC_ROOT)/flow/t
 PCC_FLOORPLAN_INPUTS_top = $(PCC_ROOT)/flow/top/floorplan.mk $(PCC_ROOT)/flow/top_partitions.tcl \
 	$(PCC_ROOT)/flow/scan_swap.tcl $(PCC_ROOT)/flow/top_pins.tcl $(PCC_ROOT)/flow/top_rows.tcl \
 	$(PCC_ROOT)/flow/top_regions.tcl $(PCC_ROOT)/flow/top_pdn.tcl
-PCC_PLACE_INPUTS_top = $(PCC_ROOT)/flow/top/place.mk $(PCC_ROOT)/flow/top_port_buffers.tcl $(PCC_ROOT)/flow/top_test_nets.tcl \
+PCC_PLACE_INPUTS_top = $(PCC_ROOT)/flow/top/place.mk $(PCC_ROOT)/flow/top_global_place.tcl $(PCC_ROOT)/flow/top_scan_stitch.tcl $(PCC_ROOT)/flow/top_port_buffers.tcl $(PCC_ROOT)/flow/top_test_nets.tcl \
 	$(PCC_ROOT)/flow/top_release.tcl $(PCC_ROOT)/flow/place_connect.tcl
 PCC_CTS_INPUTS_top = $(PCC_ROOT)/flow/top/cts.mk $(PCC_ROOT)/flow/top_cts_setup.tcl $(PCC_ROOT)/flow/top_cts_repair.tcl
 PCC_GRT_INPUTS_top = $(PCC_ROOT)/flow/top/route.mk $(PCC_ROOT)/flow/top_ttc_channel.tcl
@@ -81,13 +81,13 @@ top-report: top-place
 
 # Hold the placed top's constraints and taps to sign-off, in every mode.
 top-early: top-place
-	signoff run signoff/pcc_top.toml --early $(PCC_RESULTS_top)/3_place.odb
+	signoff run signoff/pcc_top.toml --early $(PCC_RESULTS_top)/3_place.odb -D partition_views=$(PCC_PARTITION_VIEWS)
 
 top-cts: top-place
-	$(call pcc_stage,top,$(PCC_TOP_STAGE)cts,do-cts,$(PCC_CTS_INPUTS_top),$(PCC_STAMPS)/top.$(PCC_TOP_STAGE)place,$(PCC_RESULTS_top)/4_cts.odb)
+	$(call pcc_stage,top,$(PCC_TOP_STAGE)cts,$(call pcc_repair_margin,top,cts) do-cts,$(PCC_CTS_INPUTS_top),$(PCC_STAMPS)/top.$(PCC_TOP_STAGE)place,$(PCC_RESULTS_top)/4_cts.odb)
 
 top-grt: top-cts
-	$(call pcc_stage,top,$(PCC_TOP_STAGE)grt,do-5_1_grt,$(PCC_GRT_INPUTS_top),$(PCC_STAMPS)/top.$(PCC_TOP_STAGE)cts,$(PCC_RESULTS_top)/5_1_grt.odb)
+	$(call pcc_stage,top,$(PCC_TOP_STAGE)grt,$(call pcc_repair_margin,top,grt) do-5_1_grt,$(PCC_GRT_INPUTS_top),$(PCC_STAMPS)/top.$(PCC_TOP_STAGE)cts,$(PCC_RESULTS_top)/5_1_grt.odb)
 
 # Detailed routing starts only from a global route with no overflow and slack
 # within 20 ps of closure, and stops at the 30th pass if it has not converged.
@@ -106,4 +106,4 @@ top-final: top-route
 .PHONY: ci-flow
 ci-flow: partition-check partition-abstract top-synth
 	signoff run signoff/pcc_partition.toml --early $(PCC_RESULTS_partition)/3_place.odb
-	signoff run signoff/pcc_top.toml --early $(PCC_RESULTS_top)/1_2_yosys.v
+	signoff run signoff/pcc_top.toml --early $(PCC_RESULTS_top)/1_2_yosys.v -D partition_views=$(PCC_PARTITION_VIEWS)

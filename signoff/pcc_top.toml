@@ -1,6 +1,11 @@
 include = "signoff/pcc_top.limits.toml"
 design = "designs/pcc_top.json"
 
+# The routed partition's hand-off views; CI, which stops the partition at
+# placement, points this at the placement abstracts in the base folder.
+[vars]
+partition_views = "build/flow/results/asap7/pcc_partition/base/views"
+
 [files]
 synth = "build/flow/results/asap7/pcc_top/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/pcc_top/base/6_final.odb"
@@ -686,13 +691,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; in use both scan controls are 0"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1) between the partitions' segments of a scan chain, after partition 7 and where the top's own segment changes clock branch"
+
 # The hardened partition, as the partition's flow writes it, one timing
 # view a corner
 [[macro]]
 name = "pcc_partition"
-lef = "build/flow/results/asap7/pcc_partition/base/pcc_partition.lef"
+lef = "$partition_views/pcc_partition.lef"
 gds = "build/flow/results/asap7/pcc_partition/base/6_final.gds"
-lib = { slow = "build/flow/results/asap7/pcc_partition/base/pcc_partition_slow.lib", typical = "build/flow/results/asap7/pcc_partition/base/pcc_partition_typical.lib", fast = "build/flow/results/asap7/pcc_partition/base/pcc_partition_fast.lib" }
+lib = { slow = "$partition_views/pcc_partition_slow.lib", typical = "$partition_views/pcc_partition_typical.lib", fast = "$partition_views/pcc_partition_fast.lib" }
 
 # Budgets in the modes that the locked port table leaves out, with the same
 # figures as in its own mode, so that every port has a driver, a load and a

@@ -1,0 +1,8 @@
+# Top steps after global placement
+
+# Stitch the scan chains first, so that the scan_en port buffer then drives
+# the top's own flops as well. The new nets have no parasitics until they
+# are estimated again, and insert_buffer stops on that (EST-0104).
+source [file join [file dirname [info script]] top_scan_stitch.tcl]
+estimate_parasitics -placement
+source [file join [file dirname [info script]] top_port_buffers.tcl]
