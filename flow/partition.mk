@@ -7,6 +7,7 @@ PCC_BUILD ?= $(PCC_ROOT)/build/flow
 PCC_CORES ?= 4
 PCC_STAMPS = $(PCC_BUILD)/stamps
 PCC_RUN_LOGS = $(PCC_BUILD)/runs
+include $(PCC_ROOT)/flow/margins.mk
 
 # Run the ORFS targets $(3) for stage $(2) of level $(1) when the content of
 # the inputs $(4) or the previous stage's stamp $(5) has changed. The stamp
@@ -94,10 +95,10 @@ partition-check: partition-place
 # clock tree and global route
 PCC_CTS_INPUTS_partition = $(PCC_ROOT)/flow/partition/cts.mk $(PCC_ROOT)/flow/cts_setup.tcl $(PCC_ROOT)/flow/cts_repair.tcl
 partition-cts: partition-place
-	$(call pcc_stage,partition,cts,do-cts,$(PCC_CTS_INPUTS_partition),$(PCC_STAMPS)/partition.place,$(PCC_RESULTS_partition)/4_cts.odb)
+	$(call pcc_stage,partition,cts,$(call pcc_repair_margin,partition,cts) do-cts,$(PCC_CTS_INPUTS_partition),$(PCC_STAMPS)/partition.place,$(PCC_RESULTS_partition)/4_cts.odb)
 
 partition-grt: partition-cts
-	$(call pcc_stage,partition,grt,do-5_1_grt,,$(PCC_STAMPS)/partition.cts,$(PCC_RESULTS_partition)/5_1_grt.odb)
+	$(call pcc_stage,partition,grt,$(call pcc_repair_margin,partition,grt) do-5_1_grt,,$(PCC_STAMPS)/partition.cts,$(PCC_RESULTS_partition)/5_1_grt.odb)
 
 # Detailed routing starts only from a global route with no overflow and slack
 # within 20 ps of closure. Routing that has not converged by the 30th pass
