@@ -3,16 +3,23 @@
 SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all check cases clean
+.PHONY: all check cases clean signoff
 
 all: partition-place top-place
 
 include flow/top.mk
 -include scripts/checks.mk
+-include scripts/level_targets.mk
+-include scripts/correlation.mk
 
 # landing checks, the test command
 check:
 	scripts/run_checks.sh
+
+# Both levels from RTL to GDS, the sign-off command on each, and the
+# project's own checks. It takes hours and runs outside CI.
+signoff:
+	scripts/signoff_all.sh
 
 # directed test cases from the reference models
 cases:

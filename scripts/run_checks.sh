@@ -32,9 +32,9 @@ for tool in signoff openroad yosys verilator iverilog python3 sha256sum; do
     step "tool-$tool" command -v "$tool"
 done
 
-# sign-off command: lock, design, bench, mutants
+# sign-off command: lock, design, bench, coverage, mutants
 for level in pcc_partition pcc_top; do
-    step "signoff-function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "$out/signoff-$level"
+    step "signoff-function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants --out "$out/signoff-$level"
 done
 
 # flow through placement of the partition, its checks and the early

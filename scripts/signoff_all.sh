@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Citadel-PCC sign-off of both levels
+
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/signoff_all
+mkdir -p "$out"
+cores=${PCC_CORES:-8}
+results=build/flow/results/asap7
+passed=0
+failed=0
+failures=()
+
+# run one named step, keep its log
+step() {
+    local name=$1
+    shift
+    echo "signoff_all $name: running, log in $out/$name.log"
+    local start=$SECONDS
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "signoff_all $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "signoff_all $name: FAIL ($((SECONDS - start)) s), last lines:"
+        tail -n 15 "$out/$name.log"
+    fi
+}
+
+# Build both levels to GDS. The top needs the partition's views, so a
+# partition that fails to build stops the run.
+step flow-partition make --no-print-directory partition-views PCC_CORES="$cores"
+[ "$failed" -eq 0 ] || { echo "signoff_all: the partition did not build"; exit 1; }
+step flow-top make --no-print-directory top-final PCC_CORES="$cores"
+
+# Run the sign-off command on each level. The top's levels check reads the
+# partition's whole run in its default folder, so the partition goes first.
+step signoff-pcc_partition signoff run signoff/pcc_partition.toml
+step signoff-pcc_top signoff run signoff/pcc_top.toml
+
+# Run the project's own checks on the final databases
+step scan-shift-partition make --no-print-directory scan-shift PCC_SCAN_LEVEL=partition \
+    PCC_SCAN_NETLIST=$results/pcc_partition/base/6_final.odb
+step scan-shift-top make --no-print-directory scan-shift PCC_SCAN_LEVEL=top \
+    PCC_SCAN_NETLIST=$results/pcc_top/base/6_final.odb PCC_SCAN_PARTITION_NETLIST=$results/pcc_partition/base/6_final.odb
+step reset-x-netlist make --no-print-directory reset-x-netlist \
+    PCC_RESET_X_PARTITION_NETLIST=$results/pcc_partition/base/6_final.v PCC_RESET_X_TOP_NETLIST=$results/pcc_top/base/6_final.v
+step slvt-share make --no-print-directory slvt-share \
+    PCC_SLVT_ODBS="$results/pcc_partition/base/6_final.odb $results/pcc_top/base/6_final.odb"
+step flat-timing make --no-print-directory flat-timing
+step level-targets make --no-print-directory level-targets
+step correlation-rc make --no-print-directory correlation-rc
+step correlation-margins make --no-print-directory correlation-margins
+
+echo "signoff_all: failed steps: ${failures[*]:-none}"
+echo "signoff_all: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
