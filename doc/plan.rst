@@ -290,8 +290,13 @@ where timing needs it, for at most 32% of instances. Scan is inserted by the
 project's own script: plain flip-flops are swapped to ``SDFHx1``, which has
 only an inverting output, so chains invert. The partition has seven
 ``clk_core`` chains and one ``clk_ring`` chain, and the top threads chain k of
-every partition from north to south, with lockup latches between copies. No
-chain ends on a synchronizer's first stage. Registers that load only with an
+every partition from north to south, with a lockup latch after each copy.
+Chain k then runs through the top's own flip-flops by location to
+``scan_out[k]``: about 187 flip-flops on each ``clk_core`` chain and 223 on
+the ``clk_ring`` chain, so the longest chain holds about 2,850 flip-flops and
+64 lockup latches stand in the top. The latch after partition 7 stands beside
+the first flip-flop of the top's segment, which gives the long wire from the
+partition a whole cycle. No chain ends on a synchronizer's first stage. Registers that load only with an
 enable are clock gated where a group is large enough to pay for the gate,
 with ``scan_en`` as the test enable.
 

@@ -177,8 +177,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   } elseif {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} {
     error "top scan stitch: u_partition_7 scan_out\[$chain\] already drives [$net getName]"
   }
+  # Put this latch halfway along the wire from partition 7 to the segment's
+  # first flop. Beside the partition, the wire after it had only the half
+  # cycle from the latch's opening edge (-103 ps at global route); beside
+  # the flop, the partition's path arrived after that edge and borrowed.
   set box [$out_iterm getBBox]
-  lassign [top_scan_lockup $net $clock [$box xMin] [expr {[$box yMin] - 2 * $dbu}]] latch source
+  lassign [[lindex $members 0] getLocation] x y
+  set x [expr {([$box xMin] + $x) / 2}]
+  set y [expr {([$box yMin] + $y) / 2}]
+  lassign [top_scan_lockup $net $clock $x $y] latch source
   puts $chain_file "$chain $position [$latch getName] DLLx1_ASAP7_75t_L [$clock getName]"
   incr position
   set previous_clock $clock
