@@ -1,0 +1,310 @@
+#!/usr/bin/env python3
+# RC correlation figures
+
+import argparse
+import csv
+import json
+import math
+import sys
+from pathlib import Path
+
+import numpy as np
+
+
+class Unreadable(Exception):
+    pass
+
+
+def say(text):
+    print(f"correlation_rc: {text}", flush=True)
+
+
+def read_csv(path, numeric):
+    if not path.is_file():
+        raise Unreadable(f"missing {path}")
+    with open(path, newline="") as stream:
+        reader = csv.reader(stream)
+        header = next(reader, None)
+        if not header:
+            raise Unreadable(f"{path} is empty")
+        rows = []
+        for number, fields in enumerate(reader, start=2):
+            if len(fields) != len(header):
+                raise Unreadable(f"{path}:{number} has {len(fields)} fields, the header {len(header)}")
+            row = dict(zip(header, fields))
+            for key in header:
+                if numeric(key):
+                    try:
+                        row[key] = float(row[key])
+                    except ValueError:
+                        raise Unreadable(f"{path}:{number} {key} = {row[key]!r} is not a number")
+                    if not math.isfinite(row[key]):
+                        raise Unreadable(f"{path}:{number} {key} is not finite")
+            rows.append(row)
+    if not rows:
+        raise Unreadable(f"{path} holds no rows")
+    return header, rows
+
+
+def error_percent(estimate, reference):
+    return (estimate - reference) / reference * 100.0
+
+
+def fit(lengths, values):
+    coefficients, _, _, _ = np.linalg.lstsq(lengths, values, rcond=None)
+    residual = values - lengths @ coefficients
+    total = values @ values
+    determination = 1.0 - (residual @ residual) / total if total > 0 else float("nan")
+    return coefficients, determination
+
+
+def layer_fits(nets, layers, vias, via_ohms, prefix, min_share):
+    lengths = np.array([[net[f"{prefix}_{layer}_um"] for layer in layers] for net in nets])
+    counts = np.array([[net[f"vias_{via}"] for via in vias] for net in nets])
+    resistance = np.array([net["extracted_ohm"] for net in nets]) - counts @ np.array([via_ohms[via] for via in vias])
+    capacitance = np.array([net["extracted_ff"] for net in nets])
+
+    # Fit only layers that carry a real share of the wire; a nearly empty
+    # layer gives a coefficient that means nothing.
+    totals = lengths.sum(axis=0)
+    used = [index for index, total in enumerate(totals) if total >= min_share * totals.sum()]
+    if not used:
+        raise Unreadable(f"no layer carries {min_share:.0%} of the {prefix} wire")
+    wired = lengths[:, used].sum(axis=1) > 0
+    x = lengths[wired][:, used]
+    ohms, ohm_fit = fit(x[resistance[wired] > 0], resistance[wired][resistance[wired] > 0])
+    farads, farad_fit = fit(x, capacitance[wired])
+    result = {}
+    for position, index in enumerate(used):
+        result[layers[index]] = {"ohm_per_um": float(ohms[position]), "ff_per_um": float(farads[position]),
+                                 "length_um": float(totals[index])}
+    return result, float(ohm_fit), float(farad_fit), int(wired.sum())
+
+
+def wire_fit(nets, vias, via_ohms, layers, prefix, types):
+    chosen = [net for net in nets if net["type"] in types]
+    lengths = np.array([sum(net[f"{prefix}_{layer}_um"] for layer in layers) for net in chosen])
+    counts = np.array([[net[f"vias_{via}"] for via in vias] for net in chosen])
+    resistance = np.array([net["extracted_ohm"] for net in chosen]) - counts @ np.array([via_ohms[via] for via in vias])
+    capacitance = np.array([net["extracted_ff"] for net in chosen])
+    wired = lengths > 0
+    ohm = float(lengths[wired] @ resistance[wired] / (lengths[wired] @ lengths[wired]))
+    farad = float(lengths[wired] @ capacitance[wired] / (lengths[wired] @ lengths[wired]))
+    return ohm, farad
+
+
+def table(rows, header):
+    widths = [max(len(str(row[index])) for row in [header] + rows) for index in range(len(header))]
+    lines = ["  ".join(str(cell).rjust(width) if index else str(cell).ljust(width)
+                       for index, (cell, width) in enumerate(zip(row, widths))) for row in [header] + rows]
+    lines.insert(1, "  ".join("-" * width for width in widths))
+    return "\n".join(lines)
+
+
+def number(value, digits):
+    return "n/a" if value is None else f"{value:.{digits}f}"
+
+
+def signed(value):
+    return "n/a" if value is None else f"{value:+.1f}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compares the pre-route RC estimate of a routed block with its extraction.")
+    parser.add_argument("run", type=Path, help="folder written by scripts/correlation_rc.tcl")
+    parser.add_argument("--label", required=True, help="name of the RC set under test, for the report")
+    parser.add_argument("--limit", type=float, default=5.0, help="largest error held, in percent")
+    parser.add_argument("--min-share", type=float, default=0.01, help="least share of the wire for a layer to be fitted")
+    parser.add_argument("--write-corrected", type=Path, help="Tcl file for the fitted values, written when the set misses")
+    parser.add_argument("--source", default="", help="database named in the corrected file's header")
+    args = parser.parse_args()
+
+    try:
+        _, stack = read_csv(args.run / "stack.csv", lambda key: False)
+        layers = [row["layer"] for row in stack if row["kind"] == "routing"]
+        vias = [row["layer"] for row in stack if row["kind"] == "cut"]
+        try:
+            via_ohms = {row["layer"]: float(row["via_ohm"]) for row in stack if row["kind"] == "cut"}
+        except ValueError as error:
+            raise Unreadable(f"stack.csv: {error}")
+        if not layers or not vias:
+            raise Unreadable("stack.csv names no routing or no cut layer")
+        _, flow = read_csv(args.run / "flow_rc.csv", lambda key: key in ("ohm_per_um", "ff_per_um"))
+        _, nets = read_csv(args.run / "nets.csv", lambda key: key not in ("net", "type"))
+        _, paths = read_csv(args.run / "paths.csv", lambda key: key not in ("endpoint", "startpoint"))
+    except (Unreadable, OSError) as error:
+        say(f"FAIL {error}")
+        return 2
+    if any(net["type"] not in ("signal", "clock") for net in nets):
+        say("FAIL nets.csv holds a net that is neither signal nor clock")
+        return 2
+    values = {(row["stage"], row["layer"]): row for row in flow}
+    for name in layers + ["signal", "clock"]:
+        if ("placement", name) not in values:
+            say(f"FAIL flow_rc.csv has no value for {name}")
+            return 2
+
+    say(f"{args.label}: {len(nets)} nets, {len(paths)} endpoints from {args.run}")
+    summary = {"label": args.label, "limit_percent": args.limit}
+
+    # Fit the extraction per layer
+    routed, routed_ohm_fit, routed_farad_fit, routed_count = layer_fits(nets, layers, vias, via_ohms, "routed", args.min_share)
+    guided, guided_ohm_fit, guided_farad_fit, guided_count = layer_fits(nets, layers, vias, via_ohms, "guide", args.min_share)
+    say(f"fit on routed length: {routed_count} nets, R^2 {routed_ohm_fit:.3f} for R and {routed_farad_fit:.3f} for C")
+    say(f"fit on guide length: {guided_count} nets, R^2 {guided_ohm_fit:.3f} for R and {guided_farad_fit:.3f} for C")
+
+    rows = []
+    summary["layers"] = {}
+    for layer in layers:
+        if layer not in routed and layer not in guided:
+            continue
+        used = values[("placement", layer)]
+        entry = {"flow_ohm_per_um": used["ohm_per_um"], "flow_ff_per_um": used["ff_per_um"]}
+        cells = [layer, f"{used['ohm_per_um']:.2f}"]
+        for fitted, key in ((routed, "routed"), (guided, "guide")):
+            ohm = fitted[layer]["ohm_per_um"] if layer in fitted else None
+            entry[f"{key}_ohm_per_um"] = ohm
+            cells += [number(ohm, 2), signed(error_percent(used["ohm_per_um"], ohm) if ohm else None)]
+        cells.append(f"{used['ff_per_um']:.4f}")
+        for fitted, key in ((routed, "routed"), (guided, "guide")):
+            farad = fitted[layer]["ff_per_um"] if layer in fitted else None
+            entry[f"{key}_ff_per_um"] = farad
+            cells += [number(farad, 4), signed(error_percent(used["ff_per_um"], farad) if farad else None)]
+        cells.append(f"{routed[layer]['length_um']:.0f}" if layer in routed else "0")
+        summary["layers"][layer] = entry
+        rows.append(cells)
+    for types, name in ((("signal",), "signal"), (("clock",), "clock")):
+        used = values[("placement", name)]
+        ohm, farad = wire_fit(nets, vias, via_ohms, layers, "routed", types)
+        cells = [f"wire {name}", f"{used['ohm_per_um']:.2f}", f"{ohm:.2f}", signed(error_percent(used["ohm_per_um"], ohm)),
+                 "", "", f"{used['ff_per_um']:.4f}", f"{farad:.4f}", signed(error_percent(used["ff_per_um"], farad)), "", "", ""]
+        rows.append(cells)
+        summary["layers"][f"wire_{name}"] = {"flow_ohm_per_um": used["ohm_per_um"], "routed_ohm_per_um": ohm,
+                                            "flow_ff_per_um": used["ff_per_um"], "routed_ff_per_um": farad}
+        tree = values.get(("cts", name))
+        if tree and (tree["ohm_per_um"], tree["ff_per_um"]) != (used["ohm_per_um"], used["ff_per_um"]):
+            rows.append([f"wire {name}, tree", f"{tree['ohm_per_um']:.2f}", f"{ohm:.2f}",
+                         signed(error_percent(tree["ohm_per_um"], ohm)), "", "", f"{tree['ff_per_um']:.4f}",
+                         f"{farad:.4f}", signed(error_percent(tree["ff_per_um"], farad)), "", "", ""])
+    print()
+    print(f"Per-layer R (ohm/um) and C (fF/um), {args.label} against the extraction fitted per um of")
+    print("routed wire and per um of global-route guide; err % is (used - fitted) / fitted")
+    print(table(rows, ["layer", "R used", "R routed", "err %", "R guide", "err %",
+                       "C used", "C routed", "err %", "C guide", "err %", "routed um"]))
+    print()
+
+    # Total wire capacitance
+    rows = []
+    summary["capacitance"] = {}
+    groups = (("signal", lambda net: net["type"] == "signal"),
+              ("clock", lambda net: net["type"] == "clock"),
+              ("all", lambda net: True),
+              ("on a port", lambda net: net["ports"] > 0))
+    for name, keep in groups:
+        chosen = [net for net in nets if keep(net)]
+        if not chosen:
+            continue
+        extracted = sum(net["extracted_ff"] for net in chosen)
+        entry = {"nets": len(chosen), "extracted_pf": extracted / 1000}
+        cells = [name, str(len(chosen)), f"{extracted / 1000:.3f}"]
+        for method in ("global_routing", "placement"):
+            estimate = sum(net[f"{method}_ff"] for net in chosen)
+            entry[f"{method}_pf"] = estimate / 1000
+            entry[f"{method}_error_percent"] = error_percent(estimate, extracted)
+            cells += [f"{estimate / 1000:.3f}", signed(error_percent(estimate, extracted))]
+        summary["capacitance"][name] = entry
+        rows.append(cells)
+    print(f"Total wire capacitance (pF), {args.label}")
+    print(table(rows, ["nets", "count", "extracted", "global route", "err %", "placement", "err %"]))
+    print()
+
+    # Arrival at the worst setup endpoints
+    per_path = args.run / "path_errors.csv"
+    rows = []
+    summary["paths"] = {"count": len(paths)}
+    with open(per_path, "w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(["endpoint", "extracted_arrival_ps", "global_routing_arrival_ps", "global_routing_error_percent",
+                         "placement_arrival_ps", "placement_error_percent"])
+        errors = {method: [] for method in ("global_routing", "placement")}
+        for path in paths:
+            reference = path["extracted_arrival_ps"]
+            if reference <= 0:
+                say(f"FAIL {path['endpoint']} has an extracted arrival of {reference} ps")
+                return 2
+            line = [path["endpoint"], f"{reference:.3f}"]
+            for method in errors:
+                errors[method].append(error_percent(path[f"{method}_arrival_ps"], reference))
+                line += [f"{path[method + '_arrival_ps']:.3f}", f"{errors[method][-1]:+.3f}"]
+            writer.writerow(line)
+    extracted_sum = sum(path["extracted_arrival_ps"] for path in paths)
+    for method, label in (("global_routing", "global route"), ("placement", "placement")):
+        values_percent = np.array(errors[method])
+        worst = int(np.argmax(np.abs(values_percent)))
+        estimate_sum = sum(path[f"{method}_arrival_ps"] for path in paths)
+        wns = min(path[f"{method}_slack_ps"] for path in paths)
+        entry = {"mean_abs_percent": float(np.mean(np.abs(values_percent))), "mean_percent": float(np.mean(values_percent)),
+                 "worst_percent": float(values_percent[worst]), "worst_endpoint": paths[worst]["endpoint"],
+                 "sum_percent": error_percent(estimate_sum, extracted_sum), "wns_ps": wns}
+        summary["paths"][method] = entry
+        rows.append([label, f"{entry['mean_abs_percent']:.2f}", f"{entry['mean_percent']:+.2f}",
+                     f"{entry['worst_percent']:+.2f}", entry["worst_endpoint"], f"{entry['sum_percent']:+.2f}", f"{wns:.1f}"])
+    summary["paths"]["extracted_wns_ps"] = min(path["extracted_slack_ps"] for path in paths)
+    print(f"Data arrival at the {len(paths)} worst setup endpoints, {args.label}, error against the extraction "
+          f"(extracted WNS {summary['paths']['extracted_wns_ps']:.1f} ps)")
+    print(table(rows, ["estimate", "mean |err| %", "mean err %", "worst err %", "worst endpoint", "sum err %", "WNS ps"]))
+    print()
+
+    # Held figures
+    # The delay of the worst paths is held as their summed arrival and as the
+    # mean of each path's error. A single path's worst error is printed, not
+    # held: it falls on port nets, which no per-layer value corrects.
+    held = [("total signal-net capacitance, global route estimate",
+             summary["capacitance"]["signal"]["global_routing_error_percent"]),
+            (f"summed arrival over {len(paths)} paths, global route estimate",
+             summary["paths"]["global_routing"]["sum_percent"]),
+            (f"mean absolute arrival error over {len(paths)} paths, global route estimate",
+             summary["paths"]["global_routing"]["mean_abs_percent"])]
+    worst = summary["paths"]["global_routing"]
+    say(f"note worst single path error {worst['worst_percent']:+.2f}% at {worst['worst_endpoint']} (not held)")
+    passed = True
+    summary["held"] = []
+    for name, value in held:
+        verdict = "PASS" if abs(value) <= args.limit else "FAIL"
+        passed = passed and verdict == "PASS"
+        summary["held"].append({"figure": name, "error_percent": value, "verdict": verdict})
+        say(f"{verdict} {name}: {value:+.2f}% (limit {args.limit:.0f}%)")
+    summary["verdict"] = "PASS" if passed else "FAIL"
+    (args.run / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
+
+    # Write the fitted values
+    if not passed and args.write_corrected:
+        wire_signal = wire_fit(nets, vias, via_ohms, layers, "routed", ("signal",))
+        wire_clock = wire_fit(nets, vias, via_ohms, layers, "routed", ("clock",))
+        lines = [f"# Generated by scripts/correlation_rc.py from {args.run}; do not edit",
+                 f"# Fitted to the kit's extraction of {args.source or 'the routed block'}.",
+                 "# Layer values are per um of global-route guide, which is the length the",
+                 "# estimate multiplies; the wire values are per um of routed wire. Units are",
+                 "# the Liberty's (kohm, fF). Source it after the platform's setRC.tcl, which",
+                 "# keeps the layers and vias that are not fitted here."]
+        for layer in layers:
+            if layer in guided:
+                lines.append(f"set_layer_rc -layer {layer} -resistance {guided[layer]['ohm_per_um'] / 1000:.5E} "
+                             f"-capacitance {guided[layer]['ff_per_um']:.5E}")
+        lines.append(f"set_wire_rc -signal -resistance {wire_signal[0] / 1000:.5E} -capacitance {wire_signal[1]:.5E}")
+        lines.append(f"set_wire_rc -clock -resistance {wire_clock[0] / 1000:.5E} -capacitance {wire_clock[1]:.5E}")
+        args.write_corrected.parent.mkdir(parents=True, exist_ok=True)
+        args.write_corrected.write_text("\n".join(lines) + "\n")
+        say(f"wrote the fitted values to {args.write_corrected}")
+
+    say(f"{summary['verdict']} {args.label}")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Exception as error:
+        # A crash must not read as a plain miss, which exits 1.
+        say(f"FAIL {type(error).__name__}: {error}")
+        sys.exit(2)
