@@ -23,10 +23,22 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set offset [expr {round(($::env(PCC_PORT_COLUMN) + $::env(MACRO_ROWS_HALO_X)) * $dbu)}]
 set x [expr {[$core xMin] + (($offset + $site_width - 1) / $site_width) * $site_width}]
 
-# Stack the copies from the north, one channel below the core edge.
+# Put every copy's pins on the top's routing tracks. Both levels take the
+# same track offsets from their own origin, so a copy is on track when its
+# origin is a whole number of pitches away: 48 nm in x for the M5 pins on
+# the north and south edges, and 192 nm in y for the M4 (48 nm) and M6
+# (64 nm) pins on the west and east edges. Off track by 12 nm in x, the top's
+# wires stood 20 nm from the M5 pins and left about 90 spacing violations
+# that detailed routing did not clear.
+set x_pitch [expr {round(0.048 * $dbu)}]
+set y_pitch [expr {round(0.192 * $dbu)}]
+set x [expr {(($x + $x_pitch - 1) / $x_pitch) * $x_pitch}]
+
+# Stack the copies from the north, about one channel below the core edge.
 set y [expr {[$core yMax] - $channel}]
 foreach inst $copies {
   set y [expr {$y - [[$inst getMaster] getHeight]}]
+  set y [expr {(($y + $y_pitch / 2) / $y_pitch) * $y_pitch}]
   place_macro -macro_name [$inst getName] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -orientation R0
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
