@@ -7,7 +7,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(PCC_CHECK_ODB)
-source $::env(SET_RC_TCL)
+source $::env(LAYER_PARASITICS_FILE)
 puts "check_constraints: reading $::env(PCC_CHECK_SDC)"
 read_sdc $::env(PCC_CHECK_SDC)
 estimate_parasitics -placement

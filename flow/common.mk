@@ -32,6 +32,9 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
+# wire parasitics before routing
+export LAYER_PARASITICS_FILE = $(PCC_ROOT)/flow/set_rc.tcl
+
 # placement and repair
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10

@@ -36,8 +36,7 @@ PCC_DONT_USE_partition = $(shell sed -n 's/^PCC_DONT_USE = //p' $(PCC_TECH_parti
 PCC_CONFIG_partition = $(PCC_ROOT)/flow/partition/config.mk
 PCC_ORFS_partition = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PCC_CONFIG_partition) NUM_CORES=$(PCC_CORES) \
-	DONT_USE_CELLS='$(PCC_DONT_USE_partition)' PCC_TECH_TCL=$(PCC_BUILD)/tech/partition.tcl \
-	SET_RC_TCL=$(PCC_ROOT)/flow/set_rc.tcl
+	DONT_USE_CELLS='$(PCC_DONT_USE_partition)' PCC_TECH_TCL=$(PCC_BUILD)/tech/partition.tcl
 PCC_RESULTS_partition = $(PCC_BUILD)/results/asap7/pcc_partition/base
 
 # stage inputs

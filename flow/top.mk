@@ -30,7 +30,7 @@ PCC_DONT_USE_top = $(shell sed -n 's/^PCC_DONT_USE = //p' $(PCC_TECH_top) 2>/dev
 PCC_CONFIG_top = $(PCC_ROOT)/flow/top/config.mk
 PCC_ORFS_top = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PCC_CONFIG_top) NUM_CORES=$(PCC_CORES) FLOW_VARIANT=$(PCC_TOP_VARIANT) \
-	DONT_USE_CELLS='$(PCC_DONT_USE_top)' PCC_TECH_TCL=$(PCC_BUILD)/tech/top.tcl SET_RC_TCL=$(PCC_ROOT)/flow/set_rc.tcl
+	DONT_USE_CELLS='$(PCC_DONT_USE_top)' PCC_TECH_TCL=$(PCC_BUILD)/tech/top.tcl
 PCC_RESULTS_top = $(PCC_BUILD)/results/asap7/pcc_top/$(PCC_TOP_VARIANT)
 
 # stage inputs

@@ -66,8 +66,8 @@ say "slow corner: $(wc -w <<< "$libs") Liberty files, rules $rules"
 results=$root/build/flow/results/asap7/pcc_$level/base
 odb=${odb:-$results/6_final.odb}
 sdc=${sdc:-$results/6_final.sdc}
-# The flow passes flow/set_rc.tcl as its SET_RC_TCL, which sources the
-# platform's values and then flow/layer_rc.tcl.
+# The flow's LAYER_PARASITICS_FILE, flow/set_rc.tcl, sources the platform's
+# values and then flow/layer_rc.tcl.
 grep -q 'layer_rc.tcl' "$root/flow/set_rc.tcl" || fail "flow/set_rc.tcl no longer sources flow/layer_rc.tcl"
 rc_files=${rc_files:-"$platform_rc $root/flow/layer_rc.tcl"}
 signoff=${signoff:-$root/build/signoff/pcc_$level}
