@@ -1,14 +1,14 @@
 # Citadel-PCC stage setup margins
 
 # A stage's setup WNS less its margin is the flow's estimate of the
-# extracted sign-off WNS. The partition's margins come from a replay of its
-# routed run with the fitted wire values (placement +161, global route +150
-# against +117.4 ps at sign-off, at SS) and are checked against the run that
-# uses them (see the run records). A negative margin means that the stage
-# reads worse than sign-off.
-PCC_SETUP_MARGIN_partition_place = 45
-PCC_SETUP_MARGIN_partition_cts = 35
-PCC_SETUP_MARGIN_partition_grt = 35
+# extracted sign-off WNS. The partition's margins come from its run with the
+# fitted wire values (resizer +136.7, clock tree +123.8, global route +126.1
+# and the final report's extraction +131.2 ps, at SS), and the top's from
+# its first routed run. A negative margin means that the stage reads worse
+# than sign-off.
+PCC_SETUP_MARGIN_partition_place = 5
+PCC_SETUP_MARGIN_partition_cts = -5
+PCC_SETUP_MARGIN_partition_grt = -5
 PCC_SETUP_MARGIN_top_place = 80
 PCC_SETUP_MARGIN_top_cts = -15
 PCC_SETUP_MARGIN_top_grt = -5

@@ -8,7 +8,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PCC_ROOT)/flow/cts_repair.tcl
 export PCC_SDC = $(SDC_FILE)
 
-# Sign-off read hold at FF 9 ps worse than the flow's own repair at a margin
-# of 10 ps, and flat timing in the top reads 4 to 6 ps worse again, so the
-# partition repairs hold to 20 ps.
-export HOLD_SLACK_MARGIN = 20
+# With the platform's wire values, sign-off read hold at FF 9 ps worse than
+# the flow's repair. With the fitted values the final report read 26 ps worse
+# on one memory input (a 73 ps clock wire to the memory, estimated short),
+# and flat timing in the top reads 4 to 6 ps worse again, so the partition
+# repairs hold to 40 ps.
+export HOLD_SLACK_MARGIN = 40
