@@ -13,8 +13,11 @@ PCC_SLVT_LIMIT ?= 32
 PCC_SCAN_LEVEL ?= partition
 PCC_SCAN_NETLIST ?= $(PCC_CHECK_RESULTS)/pcc_$(PCC_SCAN_LEVEL)/base/3_place.odb
 PCC_SCAN_PARTITION_NETLIST ?= $(if $(filter top,$(PCC_SCAN_LEVEL)),$(PCC_CHECK_RESULTS)/pcc_partition/base/3_place.odb)
+PCC_FLAT_ODB ?= $(PCC_CHECK_RESULTS)/pcc_top/base/6_final.odb
+PCC_FLAT_VIEWS ?= $(PCC_CHECK_RESULTS)/pcc_partition/base/views
+PCC_FLAT_PARASITICS ?= extract
 
-.PHONY: reset-x-rtl reset-x-netlist slvt-share scan-shift
+.PHONY: reset-x-rtl reset-x-netlist slvt-share scan-shift flat-timing
 
 # reset X, both levels from the RTL
 reset-x-rtl:
@@ -39,3 +42,8 @@ slvt-share:
 scan-shift:
 	cd $(PCC_ROOT) && scripts/scan_shift_check.sh --level $(PCC_SCAN_LEVEL) --netlist $(PCC_SCAN_NETLIST) \
 	  $(if $(PCC_SCAN_PARTITION_NETLIST),--partition-netlist $(PCC_SCAN_PARTITION_NETLIST))
+
+# flat timing of the top with every partition copy, each mode and corner
+# An unrouted top needs PCC_FLAT_PARASITICS=estimate.
+flat-timing:
+	cd $(PCC_ROOT) && scripts/flat_timing.sh --parasitics $(PCC_FLAT_PARASITICS) $(PCC_FLAT_ODB) $(PCC_FLAT_VIEWS)
