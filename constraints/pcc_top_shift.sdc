@@ -72,21 +72,23 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
 set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
 
-# asynchronous resets
-# rst_core_n and rst_ring_n are asynchronous and enter only the reset
-# synchronizers, so their paths are bounded as in func. Where scan_mode
-# bypasses the synchronizers, this covers no path in shift.
-set_max_delay 1134 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
+# resets
+# scan_mode bypasses both reset synchronizers, so in this mode each reset is
+# a tester input on its own clock and reaches the registers and the ring
+# outputs as data.
+set_input_delay {*}$core -max 400 [get_ports rst_core_n]
+set_input_delay {*}$core -min 0 [get_ports rst_core_n]
+set_input_delay {*}$ring -max 400 [get_ports rst_ring_n]
+set_input_delay {*}$ring -min 0 [get_ports rst_ring_n]
 
-# clock crossings
-# The ring master and the top node talk to the core domain through request
-# and acknowledge toggles that cross in two-stage synchronizers (pcc_sync,
-# registers first_stage and second_stage). The data they qualify is held
-# stable until the toggle is seen, so every path between the clocks is
-# bounded to one core period and has no hold check.
-# The tester's clocks are still unrelated in capture.
-set_max_delay 1134 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
-set_max_delay 1134 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# clock relation
+# The tester drives both clocks from one source at 100 MHz, so in this mode
+# they are related and every path between them, scan_en's included, is
+# timed as an ordinary 10 ns path.
+# Drop only the hold checks between the clocks. Their trees are balanced
+# apart, and what crosses is either a synchronizer's first stage or data
+# that the request and acknowledge handshake holds stable, so an early
+# capture changes nothing. scan_en keeps its hold check on each clock
+# through its delay on that clock.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
