@@ -3,7 +3,11 @@
 # Hang each memory clock pin on the register tree. A buffer of its own, fed
 # two levels above the nearest leaf buffer, clocks the memory about one
 # buffer ahead of the registers, so that its 50 ps of input hold needs fewer
-# hold buffers. A leaf net itself would also carry the memory's long wire.
+# hold buffers. The buffer stands beside the memory's clock pin, so that the
+# long wire lies on the feed, which the registers share. Placed beside the
+# leaf, one memory's own 73 ps clock wire ran 26 ps later at the final
+# extraction than the repair had estimated, and its write-data inputs missed
+# hold.
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
@@ -43,7 +47,14 @@ foreach inst [$block getInsts] {
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   foreach iterm $pins { $iterm connect $net }
-  $buffer setLocation {*}[$nearest getLocation]
+  set macro_box [$inst getBBox]
+  set gap [expr {3 * [$block getDbUnitsPerMicron]}]
+  if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+    set x [expr {[$macro_box xMin] - $gap}]
+  } else {
+    set x [expr {[$macro_box xMax] + $gap}]
+  }
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts "cts repair: [$inst getName] on [$buffer getName] from [$feed getName]"
   incr hung

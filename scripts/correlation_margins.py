@@ -11,10 +11,12 @@ from pathlib import Path
 
 STAGES = (
     # stage, metrics file, metrics key, report_metrics stage and name, report file
-    # The detailed placement step sources the platform's wire values again
-    # before it reports, so placement is read after the resizer, with the
-    # flow's own values.
-    ("place", "3_4_place_resized", "placeopt__timing__setup__ws", 3, "resizer", "3_resizer.rpt"),
+    # Placement is read at its last step. ORFS's detailed placement sources
+    # the platform's wire values before it reports, and the resizer's report
+    # at the top still has the test controls free (scan_mode's bypass puts a
+    # reset path of -7 ns in it), so neither is exact; this one is the
+    # stage's own figure.
+    ("place", "3_5_place_dp", "detailedplace__timing__setup__ws", 3, "detailed place", "3_detailed_place.rpt"),
     ("cts", "4_1_cts", "cts__timing__setup__ws", 4, "cts after the port budgets", "4_cts_after_the_port_budgets.rpt"),
     ("grt", "5_1_grt", "globalroute__timing__setup__ws", 5, "global route", "5_global_route.rpt"),
 )
