@@ -423,6 +423,33 @@ The partition's port budgets are derived from the top's:
      - 4,000 in ``shift``
      - as at the top
 
+Each level's clock tree is held to two targets that sign-off does not
+measure: skew over every register and memory clock pin of at most 10% of
+the period (113 ps on ``clk_core``, 2 ns on ``clk_ring``), and insertion
+delay of at most half the ``clk_core`` period (567 ps). At the top a
+partition's registers count with the insertion delay that its view gives.
+``make level-targets`` reports both with the floorplan's figures.
+
+Wire parasitics and stage margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before routing, the flow estimates wires with per-layer R and C fitted to
+the kit's extraction of the routed partition (``flow/layer_rc.tcl``,
+written by ``make correlation-rc``). The platform's own values read total
+net capacitance 20% high at global route, because the M2 guides are 74%
+longer than the wire finally drawn there. The fitted values are per um of
+guide on M2 to M6 and per um of wire for unrouted nets, and they hold total
+signal-net capacitance, the summed arrival at the 1,000 worst setup
+endpoints and the mean error per path within 5%. A single path can still
+be off by about 12%, on a port net, which no per-layer value corrects.
+
+Each stage carries a setup margin, in ``flow/margins.mk``: the stage's WNS
+less its margin is the flow's estimate of the sign-off WNS, and repair
+after the clock tree and after global route works to the margin (never
+below zero). ``make correlation-margins`` holds every stage to the
+sign-off WNS within 25 ps at both levels. Hold is repaired to 20 ps in the
+partition and 10 ps in the top.
+
 Power
 -----
 
