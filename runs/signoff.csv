@@ -1,16 +1,16 @@
 name,figure,value
 pcc_partition,bench_hit_throughput_permille,1000
 pcc_partition,bench_window_latency_cycles,4
-pcc_partition,cell_area_um2,2369.8
+pcc_partition,cell_area_um2,2395.16
 pcc_partition,core_area_um2,17618.1
 pcc_partition,die_area_um2,18256.5
 pcc_partition,excepted_endpoints,2671
 pcc_partition,exceptions,9
-pcc_partition,hold_slack_ns,0.000626
+pcc_partition,hold_slack_ns,0.007084
 pcc_partition,max_delays_ns,1.134
 pcc_partition,period_ns,1.134
-pcc_partition,power_mw,59.3711
-pcc_partition,setup_slack_ns,0.117403
+pcc_partition,power_mw,59.3276
+pcc_partition,setup_slack_ns,0.130433
 pcc_partition,synth_cells,14118
 pcc_partition,timed_endpoints,14229
-pcc_partition,wire_length_um,134769
+pcc_partition,wire_length_um,136172

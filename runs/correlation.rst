@@ -1,0 +1,76 @@
+Correlation records
+===================
+
+Both records are made on the routed partition of run partition-route-4,
+whose whole sign-off run passed. The checks are ``make correlation-rc`` and
+``make correlation-margins``; their full output is in
+``excerpts/correlation-rc.txt`` and ``excerpts/correlation-margins.txt``.
+
+Record 1: wire values before routing
+------------------------------------
+
+The flow estimates wires with ``flow/layer_rc.tcl``, fitted by the same
+check to the kit's extraction of partition-route-1. On partition-route-4
+the global-route estimate against the kit's extraction (which equals the
+sign-off extraction past its header) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Error
+     - Limit
+   * - Total signal-net capacitance (18,012 nets)
+     - +3.3%
+     - 5%
+   * - Summed arrival at the 1,000 worst setup endpoints
+     - +1.0%
+     - 5%
+   * - Mean absolute arrival error per path
+     - 2.3%
+     - 5%
+   * - Worst single path (``scan_lockup_0/D``, not held)
+     - +12.6%
+     -
+
+Per layer, the fitted values lie within 2% of the extraction in R on
+M3 to M6 per um of guide, and within 8% in C. M2 is fitted per um of guide,
+which is 23% below the extraction per um of drawn wire, because the guides
+on M2 are longer than the wire finally drawn there. Clock nets read 14.5%
+high, and the 242 nets on a port 34% high, which no per-layer value
+corrects. With the platform's values the same check read +20.2% of total
+capacitance and +19.6% on the worst path (partition-route-1).
+
+Record 2: stage margins
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - Margin (ps)
+     - WNS less margin
+     - Sign-off WNS
+     - Difference
+   * - placement
+     - +131.8
+     - 5
+     - +126.8
+     - +130.4
+     - -3.6
+   * - clock tree
+     - +124.2
+     - -5
+     - +129.2
+     - +130.4
+     - -1.2
+   * - global route
+     - +126.5
+     - -5
+     - +131.5
+     - +130.4
+     - +1.1
+
+Every stage lands within 25 ps. The top's record follows its first whole
+sign-off run.
