@@ -1,6 +1,10 @@
 include = "signoff/pcc_top.limits.toml"
 design = "designs/pcc_top.json"
 
+# The top's layout holds eight partitions, so its decks and extraction take
+# several times the partition's time.
+patience = 4
+
 # The routed partition's hand-off views; CI, which stops the partition at
 # placement, points this at the placement abstracts in the base folder.
 [vars]
