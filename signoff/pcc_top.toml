@@ -719,6 +719,15 @@ output_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
+# scan_mode bypasses the reset synchronizers, so in shift the resets are
+# tester inputs on their own clocks.
+[[timing.port]]
+name = "rst_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
 [[timing.port]]
 name = "hit_in_*"
 modes = ["shift"]
