@@ -17,9 +17,11 @@ check:
 	scripts/run_checks.sh
 
 # Both levels from RTL to GDS, the sign-off command on each, and the
-# project's own checks. It takes hours and runs outside CI.
+# project's own checks. It takes hours and runs outside CI. The top's views
+# are chosen once the partition is built, not when this Makefile is read,
+# which in an empty build folder is before the routed views exist.
 signoff:
-	scripts/signoff_all.sh
+	env -u PCC_PARTITION_VIEWS scripts/signoff_all.sh
 
 # directed test cases from the reference models
 cases:
