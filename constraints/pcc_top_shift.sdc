@@ -73,13 +73,10 @@ set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
 
 # resets
-# scan_mode bypasses both reset synchronizers, so in this mode each reset is
-# a tester input on its own clock and reaches the registers and the ring
-# outputs as data.
-set_input_delay {*}$core -max 400 [get_ports rst_core_n]
-set_input_delay {*}$core -min 0 [get_ports rst_core_n]
-set_input_delay {*}$ring -max 400 [get_ports rst_ring_n]
-set_input_delay {*}$ring -min 0 [get_ports rst_ring_n]
+# The tester holds both resets inactive while it shifts. scan_mode bypasses
+# the reset synchronizers, so a reset edge in this mode would reach the
+# registers and the ring outputs directly, and none is applied.
+set_case_analysis 1 [get_ports {rst_core_n rst_ring_n}]
 
 # clock relation
 # The tester drives both clocks from one source at 100 MHz, so in this mode

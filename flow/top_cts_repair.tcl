@@ -136,6 +136,12 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk_ring] -min 0 -add_delay [get_ports scan_en]
 
+# Repair the hit inputs' hold to 40 ps more than the port budget asks. The
+# partitions' clock pins sit at the end of long tree wires, which the final
+# extraction read up to 39 ps later than the estimate (run top-route-2), and
+# sign-off then found 331 hit inputs short of hold at FF.
+set_input_delay {*}[at_mean_arrival clk_core] -min -40 [get_ports {hit_in_valid[*] hit_in_data[*]}]
+
 # repair
 estimate_parasitics -placement
 repair_timing_helper

@@ -700,11 +700,57 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (DLLx1) between the partitions' segments of a scan chain, after partition 7 and where the top's own segment changes clock branch"
 
+# Crossings of the top's reset distribution and its own ring node, as the
+# specification's Resets and Ring node sections describe them
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_distribution.u_core_reset_sync.first_stage", "u_reset_distribution.u_core_reset_sync.second_stage"]
+modes = ["func"]
+reason = "the core reset pin, asserted at once and released through the two-stage u_core_reset_sync; scan_mode bypasses it in shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_reset_distribution.u_ring_reset_sync.first_stage", "u_reset_distribution.u_ring_reset_sync.second_stage"]
+modes = ["func"]
+reason = "the ring reset pin, asserted at once and released through the two-stage u_ring_reset_sync; scan_mode bypasses it in shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request"]
+to = ["u_ring_node.u_request_sync.first_stage"]
+reason = "the ring side's request toggle, into the core domain through the two-stage u_ring_node.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.acknowledge"]
+to = ["u_ring_node.u_acknowledge_sync.first_stage"]
+reason = "the core side's acknowledge, back into clk_ring through the two-stage u_ring_node.u_acknowledge_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_distribution.top_core_reset_n"]
+reason = "the registered core reset, seen on the ring side only through the two-stage u_ring_node.u_core_reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.frame_write", "u_ring_node.frame_address", "u_ring_node.frame_data"]
+to = ["u_ring_node.reg_write", "u_ring_node.reg_address", "u_ring_node.reg_write_data"]
+reason = "the frame is held on the ring side while the request is high; the core captures it only once u_request_sync shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.core_status", "u_ring_node.core_read_data"]
+to = ["u_ring_node.frame_status", "u_ring_node.frame_data"]
+reason = "the answer is held on the core side while the acknowledge is high; the ring side captures it only once u_acknowledge_sync shows the acknowledge"
+
 # The hardened partition, as the partition's flow writes it, one timing
 # view a corner
 [[macro]]
 name = "pcc_partition"
-lef = "$partition_views/pcc_partition.lef"
+lef = "build/flow/views_top/base/pcc_partition.lef"
 gds = "build/flow/results/asap7/pcc_partition/base/6_final.gds"
 lib = { slow = "$partition_views/pcc_partition_slow.lib", typical = "$partition_views/pcc_partition_typical.lib", fast = "$partition_views/pcc_partition_fast.lib" }
 
@@ -716,15 +762,6 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.45]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 5.0
-
-# scan_mode bypasses the reset synchronizers, so in shift the resets are
-# tester inputs on their own clocks.
-[[timing.port]]
-name = "rst_*"
-modes = ["shift"]
-input_ns = [0.0, 0.4]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
