@@ -379,9 +379,13 @@ Top
 The top stacks the eight partitions in one column, partition 0 at the north,
 with plain channels of 5.4 um. The core is 739.8 um tall. The east strip
 takes the width that keeps the outline at 1:2.5: the die is 296.8 x 742.0 um
-and the strip is about 82 um wide. A column of rows 2.16 um wide along the
+and the strip is about 77 um wide. A column of rows 4.32 um wide along the
 west edge, only where a pin faces it, holds each hit input's buffer and its
-hold buffers, so the partitions stand at x = 5.3 um. The ``ttc_*`` pins enter on the west edge in the channel
+hold buffers, which sign-off's extraction showed to need 40 ps more than
+the flow's estimate. Every partition's pins must lie on the top's routing
+tracks, so each copy stands on a 48 nm grid in x and a 192 nm grid in y:
+at x = 7.488 um, with channels of 5.33 to 5.64 um. The ``ttc_*`` pins enter
+on the west edge in the channel
 between partitions 3 and 4, and each partition's hit pins at the top lie at
 that partition's height, so every stream runs straight across. The timebase,
 framer, adder and ring logic are kept together in the middle of the strip,
@@ -509,3 +513,17 @@ test reaches them:
      - a frame to partition 3 leaks two words
      - the master discards the fragment; the partition bench's frame length
        check should catch it in the node, which was reasoned, not run
+
+Coverage and RTL freeze
+-----------------------
+
+The sign-off command's coverage check runs in CI on both levels and holds
+the benches to 90% of the RTL's lines and branches; no line or branch is
+excluded. The last runs measured 98.8% and 98.2% in the partition and
+98.2% and 96.8% in the top.
+
+The RTL is frozen at commit ``b8964b6``, the last change under ``rtl/``.
+The first whole runs of both levels called for no RTL change: their
+misses were mended in the constraints, the flow and the sign-off
+configuration, or stand open in ``signoff/pending`` with their reason. From this point an RTL change needs a reason from a report,
+a review or a failing test, and names it in its commit.

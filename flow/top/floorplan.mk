@@ -12,10 +12,12 @@
 # an east strip of about 77 um.
 export PCC_PARTITION_CHANNEL = 5.4
 
-# The port column is 2.16 um wide, because each hit input needs about two
-# hold buffers once the tree is built, and at 1.08 um the legalizer found no
-# room for them.
-export PCC_PORT_COLUMN = 2.16
+# The port column is 4.32 um wide. Each hit input needs about two hold
+# buffers once the tree is built, and at 1.08 um the legalizer found no room
+# for them. With the hit inputs repaired 40 ps beyond their budget, 2.16 um
+# filled at the clock tree and global route's repair failed to legalize
+# (DPL-0036).
+export PCC_PORT_COLUMN = 4.32
 PCC_CORE_MARGIN = 1.08
 PCC_SITE_WIDTH = 0.054
 PCC_PARTITION_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(PCC_PARTITION_LEF) 2>/dev/null)
