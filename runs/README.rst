@@ -120,6 +120,56 @@ tool's lines, the diagnosis and the fix.
      - not run
      - 19,138
      - 66% (own cells 2.4% of the strip)
+   * - partition-route-2
+     - partition, stage margins, hold to 20 ps
+     - GDS and views
+     - +119.2 (final report)
+     - 0
+     - +10.4 (final report)
+     - 0
+     - 0 (router)
+     - 21,455
+     - not recorded
+   * - partition-route-3
+     - partition, fitted wire values
+     - GDS and views
+     - +131.2 (final report)
+     - 0
+     - -6.5 (final report, 24 endpoints)
+     - 0
+     - 0 (router)
+     - 20,628
+     - not recorded
+   * - partition-route-4
+     - partition, memory clock buffers beside the pin
+     - sign-off, SIGNOFF PASS
+     - +130.4
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 20,740
+     - 53.7%
+   * - top-route-1
+     - top, stitched chains, partitions on track (trial)
+     - detailed route
+     - +98.0 (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     - 0 (router)
+     - 20,853
+     - not recorded
+   * - top-route-2
+     - top on partition-route-4 views
+     - sign-off, SIGNOFF FAIL (20 passed, 10 failed)
+     - +73.2
+     - 0
+     - -21.6 (331 endpoints)
+     - 0
+     - 0
+     - 20,562
+     - not recorded
 
 Records
 -------
@@ -131,3 +181,7 @@ Records
 * ``partition-route-1.rst``: clock tree to GDS and the whole sign-off runs
 * ``top-place-1.rst``: the shared logic spread along the strip, runs 1 to 6
 * ``top-grt-1.rst``: the top's clock tree and global route on the routed partition's views
+* ``partition-route-2.rst``: fitted wire values, stage margins and memory clock buffers (runs partition-route-2 to -4)
+* ``top-route-1.rst``: scan chains through the partitions and routing on track
+* ``top-route-2.rst``: the top's first GDS and whole sign-off run
+* ``correlation.rst``: both correlation records
