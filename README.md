@@ -9,14 +9,18 @@ cluster counts into a luminosity stream, reads out the per-crossing
 histograms in CRC-32 packets, and masters a daisy-chained register ring.
 Each partition holds 9 SRAM macros, 72 in all.
 
-<img src="runs/images/top_place.png" alt="Placed top: eight partitions in a column, the shared logic in the east strip" width="160">
+<img src="runs/images/top_final.png" alt="Routed top: eight partitions in a column, the shared logic in the east strip" width="160">
 
 The design is **not signed off**. The partition passes the whole sign-off
-command (SIGNOFF PASS, run `partition-route-1`, figures in
-`runs/signoff.csv`, from commit `1c0fd0d` with the record added in
-`4fab71f`). The top is placed and routed globally but has no GDS or
-sign-off run yet, and the open items with their figures are in
-`signoff/pending`. Each figure below names the run that made it.
+command (SIGNOFF PASS, run `partition-route-4`, figures in
+`runs/signoff.csv`), and a release run rebuilt it from an empty build folder
+with the same figures. The top is routed to GDS; its first whole sign-off
+run (`top-route-2`) passed 20 checks, DRC, LVS and routing among them, and
+failed 10, and the run that mends what the flow can mend is
+`top-route-3`. Everything still open, with its figure and cause, is in
+`signoff/pending`; four items there are faults of the command, each with the
+own check that stands in. The RTL is frozen at commit `b8964b6`. Each
+figure below names the run that made it.
 
 ## Targets and results
 
@@ -24,21 +28,25 @@ sign-off run yet, and the open items with their figures are in
 |---|---|---|---|
 | Hit throughput | 1 hit per cycle per partition (1000 per 1000 cycles) | 1000 (partition and top benches) | `signoff run --only bench`, run `workload` |
 | Window latency | first hit within 7 cycles of the deadline | 7 at the top's east pins (4 without lag) | top bench run `workload` |
-| Setup at SS, partition | 1.134 ns, 35 ps uncertainty, 5% OCV | WNS +117.4 ps at sign-off, every mode and corner | `runs/partition-route-1.rst` |
-| Hold at FF, partition | 8 ps uncertainty | +0.6 ps at sign-off | `runs/partition-route-1.rst` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks, 6 N/A) | `runs/partition-route-1.rst` |
-| Static IR drop, partition | 0.6% | 0.39% | `runs/partition-route-1.rst` |
-| Setup at SS, top | 1.134 ns | WNS +326.7 ps placed, on ideal-clock partition views | `runs/top-place-1.rst` |
-| Partition utilization | 52% at the start | 52.1% | `runs/partition-place-1.rst` |
-| Partition outline | about 3:1 | 2.45:1 (211.3 x 86.4 um), see the specification's Floorplan | `runs/partition-place-1.rst` |
-| Top outline | about 1:2.5, channels at most 10 um | 1:2.50 (296.8 x 742.0 um), 5.4 um channels | `runs/top-place-1.rst` |
-| Partition size | 25,000 estimated, 50,000 limit | 18,128 placed instances (14,127 cells at synthesis) | `runs/partition-place-1.rst` |
-| Top's own size | 14,000 estimated, 28,000 limit | 19,130 placed, of which 10,637 taps and end caps | `runs/top-place-1.rst` |
-| SLVT share | at most 32% of instances | 6.6% partition, 4.8% top (placed) | `make slvt-share` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, 5 N/A) | `runs/partition-route-2.rst` (run partition-route-4) |
+| Setup at SS, partition | 1.134 ns, 35 ps uncertainty, 5% OCV | WNS +130.4 ps at sign-off, every mode and corner | partition-route-4 |
+| Hold at FF, partition | 8 ps uncertainty | +7.1 ps at sign-off | partition-route-4 |
+| Static IR drop, partition | 0.6% of the 2.5% | 0.39% | partition-route-4 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 passed, 10 failed | `runs/top-route-2.rst` |
+| Setup at SS, top | 1.134 ns | WNS +73.2 ps at sign-off | top-route-2 |
+| Hold at FF, top | 8 ps uncertainty | -21.6 ps at sign-off, 331 hit inputs | top-route-2 |
+| Static IR drop, top | 1.9% of the 2.5% | not measured by sign-off (the check stops, see `signoff/pending`); the flow's own analysis reads 7.07% worst, 0.03% average | top-route-2 |
+| Correlation record 1 | wire values within 5% of the extraction | +3.3% total capacitance, +1.0% summed arrival, 2.3% mean path error | `runs/correlation.rst` |
+| Correlation record 2 | each stage within 25 ps of sign-off | partition: -3.6, -1.2 and +1.1 ps; top: see `runs/correlation.rst` | `runs/correlation.rst` |
+| Partition utilization | 52% at the start | 52.1% | `make level-targets`, partition-route-4 |
+| Partition outline | about 3:1 | 2.45:1 (211.3 x 86.4 um), see the specification's Floorplan | partition-route-4 |
+| Top outline | about 1:2.5, channels at most 10 um | 1:2.50 (296.8 x 742.0 um), channels 5.33 to 5.64 um | top-route-2 |
+| Partition size | 25,000 estimated, 50,000 limit | 20,740 instances routed (14,118 cells at synthesis) | partition-route-4 |
+| Top's own size | 14,000 estimated, 28,000 limit | 20,562 instances routed, most of them taps, end caps and hold buffers | top-route-2 |
+| Scan | 7 + 1 chains a partition, threaded through the top | 8 chains shift through the routed top (2,834 to 2,851 cells, 895 on clk_ring) | `make scan-shift`, top-route-2 |
+| SLVT share | at most 32% of instances | 4.6% partition (routed), 4.8% top (placed) | `make slvt-share` |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 27 and 19, top 27 and 17 | `signoff run --only mutants` |
-| Coverage | 90% of lines and branches | partition 98.8% and 98.2%, top 98.2% and 96.8% | `signoff run --only coverage` |
-| Static IR drop, top | 1.9% | not measured yet | |
-| Correlation records | 5% and 25 ps | not made yet | |
+| Coverage | 90% of lines and branches | partition 98.8% and 98.2%, top 98.2% and 96.8% | `signoff run --only coverage`, in CI |
 
 ## Using it
 
@@ -48,14 +56,26 @@ Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: lock, design, bench and mutants of both levels, the partition flow through placement with its floorplan and constraint checks, the early sign-off of both levels, the reset X simulation and the SLVT share |
-| `make partition-place`, `make top-place` | the flow of each level through placement |
-| `make partition-final`, `make partition-views` | the partition to GDS, and its hand-off views one corner a session |
-| `make reset-x-rtl`, `make reset-x-netlist`, `make slvt-share`, `make scan-shift` | the project's own checks |
+| `make check` | the test command: lock, design, bench, coverage and mutants of both levels, the partition flow through placement with its floorplan and constraint checks, the early sign-off of both levels, the reset X simulation and the SLVT share |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each, partition first, and the project's own checks; it takes hours and runs outside CI |
+| `make partition-final`, `make partition-views` | the partition to GDS, and its hand-off views (LEF, Liberty and SPEF a corner, netlist, SDC) one corner a session |
+| `make top-final` | the top to GDS on the partition's routed views |
+| `make scan-shift`, `make reset-x-rtl`, `make reset-x-netlist`, `make slvt-share` | scan shift through every chain, the four-state reset simulation, the SLVT share |
+| `make flat-timing` | the whole hierarchy in sta, every mode and corner, each copy with its own parasitics |
+| `make level-targets` | utilization, outline, channels, clock skew and insertion delay at each level |
+| `make correlation-rc`, `make correlation-margins` | the two correlation records |
 | `make cases` | the directed test cases, from the reference models |
 
 Every stage keeps its database under `build/flow` and runs again only when
-the content of its inputs changes.
+the content of its inputs changes. Runs repeat exactly only at a fixed
+thread count; the recorded runs used `PCC_CORES=8`, which `make signoff`
+sets. The stage setup margins are flow defaults in `flow/margins.mk`, and
+the wire values used before routing are in `flow/layer_rc.tcl`, written by
+`make correlation-rc`.
+
+Where the sign-off command cannot serve the design, the item stays open in
+`signoff/pending` with a reason that starts with `tool:`, and the project's
+own check named there stands in.
 
 ## Where things are
 
