@@ -452,7 +452,9 @@ less its margin is the flow's estimate of the sign-off WNS, and repair
 after the clock tree and after global route works to the margin (never
 below zero). ``make correlation-margins`` holds every stage to the
 sign-off WNS within 25 ps at both levels. Hold is repaired to 20 ps in the
-partition and 10 ps in the top.
+partition and 10 ps in the top, and the top's hit inputs 40 ps beyond
+their budget, because their partition clock pins lie at the end of long
+tree wires that the extraction reads later than the estimate.
 
 Power
 -----
