@@ -379,12 +379,13 @@ Top
 The top stacks the eight partitions in one column, partition 0 at the north,
 with plain channels of 5.4 um. The core is 739.8 um tall. The east strip
 takes the width that keeps the outline at 1:2.5: the die is 296.8 x 742.0 um
-and the strip is about 77 um wide. A column of rows 4.32 um wide along the
+and the strip is about 78 um wide. A column of rows 3.24 um wide along the
 west edge, only where a pin faces it, holds each hit input's buffer and its
 hold buffers, which sign-off's extraction showed to need 40 ps more than
 the flow's estimate. Every partition's pins must lie on the top's routing
 tracks, so each copy stands on a 48 nm grid in x and a 192 nm grid in y:
-at x = 7.488 um, with channels of 5.33 to 5.64 um. The ``ttc_*`` pins enter
+at x = 6.384 um, 0.8 um west of the first M7 strap, with channels of 5.33
+to 5.64 um. The ``ttc_*`` pins enter
 on the west edge in the channel
 between partitions 3 and 4, and each partition's hit pins at the top lie at
 that partition's height, so every stream runs straight across. The timebase,

@@ -12,12 +12,14 @@
 # an east strip of about 77 um.
 export PCC_PARTITION_CHANNEL = 5.4
 
-# The port column is 4.32 um wide. Each hit input needs about two hold
+# The port column is 3.24 um wide. Each hit input needs about two hold
 # buffers once the tree is built, and at 1.08 um the legalizer found no room
 # for them. With the hit inputs repaired 40 ps beyond their budget, 2.16 um
 # filled at the clock tree and global route's repair failed to legalize
-# (DPL-0036).
-export PCC_PORT_COLUMN = 4.32
+# (DPL-0036). At 4.32 um the partitions' west edge fell under the M7 VSS
+# strap at x = 7.2 um, whose vias to the M6 straps ending there shorted 71
+# hit-input wires. At 3.24 um the edge lies 0.8 um west of that strap.
+export PCC_PORT_COLUMN = 3.24
 PCC_CORE_MARGIN = 1.08
 PCC_SITE_WIDTH = 0.054
 PCC_PARTITION_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(PCC_PARTITION_LEF) 2>/dev/null)
