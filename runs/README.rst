@@ -170,6 +170,16 @@ tool's lines, the diagnosis and the fix.
      - 0
      - 20,562
      - not recorded
+   * - top-route-3
+     - top, hit-input hold margin, wider port column
+     - detailed route, stalled at 96 violations
+     - +86.3 (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     - 96 (router, stopped)
+     - 21,234
+     - not recorded
 
 Records
 -------
@@ -185,3 +195,4 @@ Records
 * ``top-route-1.rst``: scan chains through the partitions and routing on track
 * ``top-route-2.rst``: the top's first GDS and whole sign-off run
 * ``correlation.rst``: both correlation records
+* ``top-route-3.rst``: the hit inputs' hold margin and the port column

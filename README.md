@@ -17,7 +17,7 @@ command (SIGNOFF PASS, run `partition-route-4`, figures in
 with the same figures. The top is routed to GDS; its first whole sign-off
 run (`top-route-2`) passed 20 checks, DRC, LVS and routing among them, and
 failed 10, and the run that mends what the flow can mend is
-`top-route-3`. Everything still open, with its figure and cause, is in
+`top-route-4`. Everything still open, with its figure and cause, is in
 `signoff/pending`; four items there are faults of the command, each with the
 own check that stands in. The RTL is frozen at commit `b8964b6`. Each
 figure below names the run that made it.
