@@ -44,11 +44,15 @@ say "pcc_$level from ${inputs[*]}, run folder $out"
 
 # Write Verilog of a database
 netlists=()
+index=0
 for file in "${inputs[@]}"; do
+    index=$((index + 1))
     case $file in
         *.odb)
             command -v openroad > /dev/null || fail "openroad is not on PATH"
-            verilog="$out/$(basename "$file" .odb).v"
+            # Both levels' databases are usually named 6_final.odb, so each
+            # netlist takes its position in its name.
+            verilog="$out/${index}_$(basename "$file" .odb).v"
             say "writing $verilog from $file"
             echo "read_db $file
 write_verilog $verilog" > "$out/write_verilog.tcl"
