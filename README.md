@@ -16,8 +16,10 @@ command (SIGNOFF PASS, run `partition-route-4`, figures in
 `runs/signoff.csv`), and a release run rebuilt it from an empty build folder
 with the same figures. The top is routed to GDS; its first whole sign-off
 run (`top-route-2`) passed 20 checks, DRC, LVS and routing among them, and
-failed 10, and the run that mends what the flow can mend is
-`top-route-4`. Everything still open, with its figure and cause, is in
+failed 10. The latest run, `top-route-4`, mends the crossings, the
+partition LEF and the shift constraints, and cuts the hold miss from 331
+hit inputs to 62 (-9.5 ps at FF); what stays is a clock tree that leaves
+each partition's clock pin at the end of an unrepeated wire. Everything still open, with its figure and cause, is in
 `signoff/pending`; four items there are faults of the command, each with the
 own check that stands in. The RTL is frozen at commit `b8964b6`. Each
 figure below names the run that made it.
@@ -32,17 +34,18 @@ figure below names the run that made it.
 | Setup at SS, partition | 1.134 ns, 35 ps uncertainty, 5% OCV | WNS +130.4 ps at sign-off, every mode and corner | partition-route-4 |
 | Hold at FF, partition | 8 ps uncertainty | +7.1 ps at sign-off | partition-route-4 |
 | Static IR drop, partition | 0.6% of the 2.5% | 0.39% | partition-route-4 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 passed, 10 failed | `runs/top-route-2.rst` |
-| Setup at SS, top | 1.134 ns | WNS +73.2 ps at sign-off | top-route-2 |
-| Hold at FF, top | 8 ps uncertainty | -21.6 ps at sign-off, 331 hit inputs | top-route-2 |
-| Static IR drop, top | 1.9% of the 2.5% | not measured by sign-off (the check stops, see `signoff/pending`); the flow's own analysis reads 7.07% worst, 0.03% average | top-route-2 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: TOPCOUNT | `runs/top-route-4.rst` |
+| Setup at SS, top | 1.134 ns | WNS TOPSETUP ps at sign-off | top-route-4 |
+| Hold at FF, top | 8 ps uncertainty | -9.5 ps at sign-off, 62 hit inputs | top-route-4 |
+| Static IR drop, top | 1.9% of the 2.5% | not measured by sign-off (the check stops, see `signoff/pending`); the flow's own analysis reads 9.24% at the worst point, 0.03% on average | top-route-4 |
 | Correlation record 1 | wire values within 5% of the extraction | +3.3% total capacitance, +1.0% summed arrival, 2.3% mean path error | `runs/correlation.rst` |
 | Correlation record 2 | each stage within 25 ps of sign-off | partition: -3.6, -1.2 and +1.1 ps; top: see `runs/correlation.rst` | `runs/correlation.rst` |
 | Partition utilization | 52% at the start | 52.1% | `make level-targets`, partition-route-4 |
 | Partition outline | about 3:1 | 2.45:1 (211.3 x 86.4 um), see the specification's Floorplan | partition-route-4 |
-| Top outline | about 1:2.5, channels at most 10 um | 1:2.50 (296.8 x 742.0 um), channels 5.33 to 5.64 um | top-route-2 |
+| Top outline | about 1:2.5, channels at most 10 um | 1:2.50 (296.8 x 742.0 um), channels 5.33 to 5.64 um | `make level-targets`, top-route-4 |
+| Clock skew and insertion | 113 ps and 567 ps on clk_core | partition 104 ps, 203 to 308 ps; top's own registers 110 ps, 398 to 509 ps; with the partitions' 199 ps, up to 597 ps | `make level-targets` |
 | Partition size | 25,000 estimated, 50,000 limit | 20,740 instances routed (14,118 cells at synthesis) | partition-route-4 |
-| Top's own size | 14,000 estimated, 28,000 limit | 20,562 instances routed, most of them taps, end caps and hold buffers | top-route-2 |
+| Top's own size | 14,000 estimated, 28,000 limit | 22,565 instances routed, most of them taps, end caps and hold buffers | top-route-4 |
 | Scan | 7 + 1 chains a partition, threaded through the top | 8 chains shift through the routed top (2,834 to 2,851 cells, 895 on clk_ring) | `make scan-shift`, top-route-2 |
 | SLVT share | at most 32% of instances | 4.6% partition (routed), 4.8% top (placed) | `make slvt-share` |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 27 and 19, top 27 and 17 | `signoff run --only mutants` |
