@@ -180,6 +180,16 @@ tool's lines, the diagnosis and the fix.
      - 96 (router, stopped)
      - 21,234
      - not recorded
+   * - top-route-4
+     - top, port column 3.24 um, hit-input hold margin
+     - sign-off, SIGNOFF FAIL (22 passed, 3 failed, 5 open)
+     - +64.7
+     - 0
+     - -9.5 (62 endpoints)
+     - 0
+     - 0
+     - 22,565
+     - 2.0% of the core less the partitions
 
 Records
 -------
@@ -196,3 +206,4 @@ Records
 * ``top-route-2.rst``: the top's first GDS and whole sign-off run
 * ``correlation.rst``: both correlation records
 * ``top-route-3.rst``: the hit inputs' hold margin and the port column
+* ``top-route-4.rst``: the top on track with the hit-input hold margin, and its sign-off

@@ -2,7 +2,8 @@ Correlation records
 ===================
 
 Both records are made on the routed partition of run partition-route-4,
-whose whole sign-off run passed. The checks are ``make correlation-rc`` and
+whose whole sign-off run passed, and record 2 also on the top of run
+top-route-4. The checks are ``make correlation-rc`` and
 ``make correlation-margins``; their full output is in
 ``excerpts/correlation-rc.txt`` and ``excerpts/correlation-margins.txt``.
 
@@ -72,5 +73,42 @@ Record 2: stage margins
      - +130.4
      - +1.1
 
-Every stage lands within 25 ps. The top's record follows its first whole
-sign-off run.
+Every stage lands within 25 ps.
+
+At the top (run top-route-4, whose sign-off setup WNS is +64.7 ps at SS
+although the run did not sign off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - Margin (ps)
+     - WNS less margin
+     - Sign-off WNS
+     - Difference
+   * - placement
+     - +169.8
+     - 105
+     - +64.8
+     - +64.7
+     - +0.1
+   * - clock tree
+     - +78.3
+     - 15
+     - +63.3
+     - +64.7
+     - -1.4
+   * - global route
+     - +71.2
+     - 5
+     - +66.2
+     - +64.7
+     - +1.6
+
+The top's margins were set from this same run, so these differences only
+restate it. With the margins the run itself used (80, -15 and -5 ps) the
+placement and clock tree missed by 25.1 and 28.6 ps. A run that uses the new
+margins, and so tests them, has not been made. The top's placement margin
+is large because its worst path after the tree is a hit input, whose
+partition clock arrives through a long wire that placement does not see.

@@ -34,7 +34,7 @@ of partition-route-4.
      - -57.0 (493 endpoints)
      -
    * - sign-off
-     - see ``signoff.csv``
+     - +64.7 (SS)
      - -9.5 (FF, 62 endpoints)
      - ``excerpts/top-route-4.signoff.txt``
 

@@ -34,19 +34,19 @@ figure below names the run that made it.
 | Setup at SS, partition | 1.134 ns, 35 ps uncertainty, 5% OCV | WNS +130.4 ps at sign-off, every mode and corner | partition-route-4 |
 | Hold at FF, partition | 8 ps uncertainty | +7.1 ps at sign-off | partition-route-4 |
 | Static IR drop, partition | 0.6% of the 2.5% | 0.39% | partition-route-4 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: TOPCOUNT | `runs/top-route-4.rst` |
-| Setup at SS, top | 1.134 ns | WNS TOPSETUP ps at sign-off | top-route-4 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 passed; slack and electrical failed; equiv, rtl, power, ir and clocks open (the record check failed only on a stale open item, since removed) | `runs/top-route-4.rst` |
+| Setup at SS, top | 1.134 ns | WNS +64.7 ps at sign-off | top-route-4 |
 | Hold at FF, top | 8 ps uncertainty | -9.5 ps at sign-off, 62 hit inputs | top-route-4 |
 | Static IR drop, top | 1.9% of the 2.5% | not measured by sign-off (the check stops, see `signoff/pending`); the flow's own analysis reads 9.24% at the worst point, 0.03% on average | top-route-4 |
 | Correlation record 1 | wire values within 5% of the extraction | +3.3% total capacitance, +1.0% summed arrival, 2.3% mean path error | `runs/correlation.rst` |
-| Correlation record 2 | each stage within 25 ps of sign-off | partition: -3.6, -1.2 and +1.1 ps; top: see `runs/correlation.rst` | `runs/correlation.rst` |
+| Correlation record 2 | each stage within 25 ps of sign-off | partition: -3.6, -1.2 and +1.1 ps; top: margins set from top-route-4 itself, not yet tested by a run that uses them | `runs/correlation.rst` |
 | Partition utilization | 52% at the start | 52.1% | `make level-targets`, partition-route-4 |
 | Partition outline | about 3:1 | 2.45:1 (211.3 x 86.4 um), see the specification's Floorplan | partition-route-4 |
 | Top outline | about 1:2.5, channels at most 10 um | 1:2.50 (296.8 x 742.0 um), channels 5.33 to 5.64 um | `make level-targets`, top-route-4 |
 | Clock skew and insertion | 113 ps and 567 ps on clk_core | partition 104 ps, 203 to 308 ps; top's own registers 110 ps, 398 to 509 ps; with the partitions' 199 ps, up to 597 ps | `make level-targets` |
 | Partition size | 25,000 estimated, 50,000 limit | 20,740 instances routed (14,118 cells at synthesis) | partition-route-4 |
 | Top's own size | 14,000 estimated, 28,000 limit | 22,565 instances routed, most of them taps, end caps and hold buffers | top-route-4 |
-| Scan | 7 + 1 chains a partition, threaded through the top | 8 chains shift through the routed top (2,834 to 2,851 cells, 895 on clk_ring) | `make scan-shift`, top-route-2 |
+| Scan | 7 + 1 chains a partition, threaded through the top | 8 chains shift through the routed top (2,834 to 2,851 cells, 895 on clk_ring) | `make scan-shift`, top-route-2 and top-route-4 |
 | SLVT share | at most 32% of instances | 4.6% partition (routed), 4.8% top (placed) | `make slvt-share` |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 27 and 19, top 27 and 17 | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | partition 98.8% and 98.2%, top 98.2% and 96.8% | `signoff run --only coverage`, in CI |
