@@ -207,3 +207,4 @@ Records
 * ``correlation.rst``: both correlation records
 * ``top-route-3.rst``: the hit inputs' hold margin and the port column
 * ``top-route-4.rst``: the top on track with the hit-input hold margin, and its sign-off
+* ``release-1.rst``: make signoff from an empty build folder
