@@ -4,6 +4,7 @@
     "rtl/common/pcc_sync.sv",
     "rtl/common/pcc_reset_sync.sv",
     "rtl/common/pcc_clock_gate.sv",
+    "rtl/common/pcc_scan_lockup.sv",
     "rtl/common/pcc_ram_1r1w_128x64.sv",
     "rtl/common/pcc_ram_1r1w_64x64.sv",
     "rtl/common/pcc_ram_1p_256x128.sv",

@@ -78,8 +78,10 @@ module pcc_top (
   logic [1:0]       reg_status;
   logic [31:0]      reg_read_data;
 
+  logic [7:0][7:0]  scan_partition_in;
+  logic [7:0][7:0]  scan_partition_out;
   // verilator lint_off UNUSEDSIGNAL
-  logic [8:0][7:0]  scan_chain;
+  logic [7:0]       scan_own_in;
   // verilator lint_on UNUSEDSIGNAL
 
   // Resets
@@ -118,7 +120,7 @@ module pcc_top (
   );
 
   // Partitions, north to south
-  assign scan_chain[0] = scan_in;
+  assign scan_partition_in[0] = scan_in;
 
   pcc_partition u_partition_0 (
     .clk_core              (clk_core),
@@ -144,8 +146,8 @@ module pcc_top (
     .ring_out_data         (ring_data[1]),
     .scan_en               (scan_en),
     .scan_mode             (scan_mode),
-    .scan_in               (scan_chain[0]),
-    .scan_out              (scan_chain[1])
+    .scan_in               (scan_partition_in[0]),
+    .scan_out              (scan_partition_out[0])
   );
 
   pcc_partition u_partition_1 (
@@ -172,8 +174,8 @@ module pcc_top (
     .ring_out_data         (ring_data[2]),
     .scan_en               (scan_en),
     .scan_mode             (scan_mode),
-    .scan_in               (scan_chain[1]),
-    .scan_out              (scan_chain[2])
+    .scan_in               (scan_partition_in[1]),
+    .scan_out              (scan_partition_out[1])
   );
 
   pcc_partition u_partition_2 (
@@ -200,8 +202,8 @@ module pcc_top (
     .ring_out_data         (ring_data[3]),
     .scan_en               (scan_en),
     .scan_mode             (scan_mode),
-    .scan_in               (scan_chain[2]),
-    .scan_out              (scan_chain[3])
+    .scan_in               (scan_partition_in[2]),
+    .scan_out              (scan_partition_out[2])
   );
 
   pcc_partition u_partition_3 (
@@ -228,8 +230,8 @@ module pcc_top (
     .ring_out_data         (ring_data[4]),
     .scan_en               (scan_en),
     .scan_mode             (scan_mode),
-    .scan_in               (scan_chain[3]),
-    .scan_out              (scan_chain[4])
+    .scan_in               (scan_partition_in[3]),
+    .scan_out              (scan_partition_out[3])
   );
 
   pcc_partition u_partition_4 (
@@ -256,8 +258,8 @@ module pcc_top (
     .ring_out_data         (ring_data[5]),
     .scan_en               (scan_en),
     .scan_mode             (scan_mode),
-    .scan_in               (scan_chain[4]),
-    .scan_out              (scan_chain[5])
+    .scan_in               (scan_partition_in[4]),
+    .scan_out              (scan_partition_out[4])
   );
 
   pcc_partition u_partition_5 (
@@ -284,8 +286,8 @@ module pcc_top (
     .ring_out_data         (ring_data[6]),
     .scan_en               (scan_en),
     .scan_mode             (scan_mode),
-    .scan_in               (scan_chain[5]),
-    .scan_out              (scan_chain[6])
+    .scan_in               (scan_partition_in[5]),
+    .scan_out              (scan_partition_out[5])
   );
 
   pcc_partition u_partition_6 (
@@ -312,8 +314,8 @@ module pcc_top (
     .ring_out_data         (ring_data[7]),
     .scan_en               (scan_en),
     .scan_mode             (scan_mode),
-    .scan_in               (scan_chain[6]),
-    .scan_out              (scan_chain[7])
+    .scan_in               (scan_partition_in[6]),
+    .scan_out              (scan_partition_out[6])
   );
 
   pcc_partition u_partition_7 (
@@ -340,8 +342,8 @@ module pcc_top (
     .ring_out_data         (ring_data[8]),
     .scan_en               (scan_en),
     .scan_mode             (scan_mode),
-    .scan_in               (scan_chain[7]),
-    .scan_out              (scan_chain[8])
+    .scan_in               (scan_partition_in[7]),
+    .scan_out              (scan_partition_out[7])
   );
 
   // Hit output stage
@@ -446,8 +448,66 @@ module pcc_top (
     .nibble_orbits_m1 (nibble_orbits_m1)
   );
 
-  // Scan
-  // The top's own segment is inserted after synthesis, so the end of the chains is left open here.
+
+  // Scan lockup latches after each partition
+  pcc_scan_lockup scan_lockup_0 (
+    .clk_core (clk_core),
+    .clk_ring (clk_ring),
+    .d        (scan_partition_out[0]),
+    .q        (scan_partition_in[1])
+  );
+
+  pcc_scan_lockup scan_lockup_1 (
+    .clk_core (clk_core),
+    .clk_ring (clk_ring),
+    .d        (scan_partition_out[1]),
+    .q        (scan_partition_in[2])
+  );
+
+  pcc_scan_lockup scan_lockup_2 (
+    .clk_core (clk_core),
+    .clk_ring (clk_ring),
+    .d        (scan_partition_out[2]),
+    .q        (scan_partition_in[3])
+  );
+
+  pcc_scan_lockup scan_lockup_3 (
+    .clk_core (clk_core),
+    .clk_ring (clk_ring),
+    .d        (scan_partition_out[3]),
+    .q        (scan_partition_in[4])
+  );
+
+  pcc_scan_lockup scan_lockup_4 (
+    .clk_core (clk_core),
+    .clk_ring (clk_ring),
+    .d        (scan_partition_out[4]),
+    .q        (scan_partition_in[5])
+  );
+
+  pcc_scan_lockup scan_lockup_5 (
+    .clk_core (clk_core),
+    .clk_ring (clk_ring),
+    .d        (scan_partition_out[5]),
+    .q        (scan_partition_in[6])
+  );
+
+  pcc_scan_lockup scan_lockup_6 (
+    .clk_core (clk_core),
+    .clk_ring (clk_ring),
+    .d        (scan_partition_out[6]),
+    .q        (scan_partition_in[7])
+  );
+
+  pcc_scan_lockup scan_lockup_7 (
+    .clk_core (clk_core),
+    .clk_ring (clk_ring),
+    .d        (scan_partition_out[7]),
+    .q        (scan_own_in)
+  );
+
+  // The top's own segment is inserted after synthesis from scan_own_in to
+  // scan_out, so the end of the chains is left open here.
   assign scan_out = 8'd0;
 
 endmodule
