@@ -2,7 +2,7 @@
 #
 # The RTL threads chain k from scan_in[k] through partition 0 (north) to
 # partition 7 (south), with a lockup latch of its own after each partition
-# (scan_lockup_i.u_chain_k). This step checks that threading, places each
+# (scan_lockup_i/u_chain_k). This step checks that threading, places each
 # latch, and runs the chain on from the latch after partition 7 through the
 # top's own flops, ordered by location, to scan_out[k]. Chains 0 to 6 take
 # the top's clk_core flops and chain 7 its clk_ring flops.
@@ -41,7 +41,7 @@ proc top_scan_lockup {source clock x y} {
 # place it at the given point.
 proc top_scan_rtl_lockup {partition chain clock out_iterm x y} {
   upvar 1 block block
-  set name "scan_lockup_$partition.u_chain_$chain"
+  set name "scan_lockup_$partition/u_chain_$chain"
   set latch [$block findInst $name]
   if {$latch eq "NULL"} { error "top scan stitch: no lockup latch $name in the netlist" }
   if {![string match DLLx* [[$latch getMaster] getName]]} {
