@@ -289,14 +289,22 @@ LVT is the main flavour for flip-flops and clock buffers. SLVT is used only
 where timing needs it, for at most 32% of instances. Scan is inserted by the
 project's own script: plain flip-flops are swapped to ``SDFHx1``, which has
 only an inverting output, so chains invert. The partition has seven
-``clk_core`` chains and one ``clk_ring`` chain, and the top threads chain k of
-every partition from north to south, with a lockup latch after each copy.
-Chain k then runs through the top's own flip-flops by location to
-``scan_out[k]``: about 187 flip-flops on each ``clk_core`` chain and 223 on
-the ``clk_ring`` chain, so the longest chain holds about 2,850 flip-flops and
-64 lockup latches stand in the top. The latch after partition 7 stands beside
-the first flip-flop of the top's segment, which gives the long wire from the
-partition a whole cycle. No chain ends on a synchronizer's first stage. Registers that load only with an
+``clk_core`` chains and one ``clk_ring`` chain. The top's RTL threads chain k
+of every partition from north to south, with a lockup latch after each copy
+(``scan_lockup_i.u_chain_k`` in ``pcc_scan_lockup``, a ``DLLx1`` that is
+transparent while its clock is low, on ``clk_core`` for chains 0 to 6 and
+``clk_ring`` for chain 7). The latch after partition i therefore holds, while
+the clock is high, the bit that partition i shifted out on the last rising
+edge, and partition i + 1 samples that bit on the next rising edge. The
+latch after partition 7 drives ``scan_own_in[k]``, which the RTL leaves
+open. After placement the flow runs chain k from that latch through the
+top's own flip-flops by location to ``scan_out[k]``: about 187 flip-flops on
+each ``clk_core`` chain and 223 on the ``clk_ring`` chain, so the longest
+chain holds about 2,850 flip-flops. The flow adds a lockup latch of its own
+(``scan_lockup_own_n``) only where the top's segment changes clock branch.
+The latch after partition 7 is placed beside that partition's pin and takes
+its clock from the partition's clock buffer, which gives the long wire to the
+first flip-flop of the top's segment more than half a cycle. No chain ends on a synchronizer's first stage. Registers that load only with an
 enable are clock gated where a group is large enough to pay for the gate,
 with ``scan_en`` as the test enable.
 
@@ -577,5 +585,14 @@ excluded. The last runs measured 98.8% and 98.2% in the partition and
 The RTL is frozen at commit ``b8964b6``, the last change under ``rtl/``.
 The first whole runs of both levels called for no RTL change: their
 misses were mended in the constraints, the flow and the sign-off
-configuration, or stand open in ``signoff/pending`` with their reason. From this point an RTL change needs a reason from a report,
-a review or a failing test, and names it in its commit.
+configuration, or stand open in ``signoff/pending`` with their reason. From this point an RTL change needs a reason from a report
+or a failing test, and names it in its commit.
+
+One change followed. The sign-off command's equivalence check found the 56
+scan inputs of partitions 1 to 7 different between the synthesized and the
+final netlist, and its RTL check the same 56 with 64 registers of
+``u_packet_framer.crc`` left undecided, because the RTL threaded each chain
+straight from one partition to the next while the flow's stitching put a
+lockup latch between them. The 64 lockup latches after the partitions are
+therefore part of the top's RTL since commit ``1210004``, and the stitching
+finds and places them rather than adding its own.
