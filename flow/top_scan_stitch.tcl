@@ -203,13 +203,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # slew at SS in the clock tree trial top-cts-spine-2).
   set box [$out_iterm getBBox]
   set latch [top_scan_rtl_lockup 7 $chain $clock $out_iterm [$box xMin] [$box yMin]]
-  set source [[$latch findITerm Q] getNet]
-  if {$source eq "NULL"} {
-    set source [odb::dbNet_create $block "scan_own_in_$chain"]
-    [$latch findITerm Q] connect $source
-  } elseif {[llength [$source getITerms]] != 1 || [llength [$source getBTerms]] != 0} {
-    error "top scan stitch: [$latch getName] already drives [$source getName]"
+
+  # Take the latch off scan_out[k], which the RTL drives from it directly,
+  # either as the port's net or through the port's output buffer.
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set q_iterm [$latch findITerm Q]
+  set rtl_net [$q_iterm getNet]
+  if {$rtl_net eq "NULL"} { error "top scan stitch: [$latch getName] drives nothing, not scan_out\[$chain\]" }
+  set loads [lmap iterm [$rtl_net getITerms] {expr {$iterm eq $q_iterm ? [continue] : $iterm}}]
+  if {$rtl_net eq $out_net} {
+    if {[llength $loads] != 0} { error "top scan stitch: [$rtl_net getName] drives more than scan_out\[$chain\]" }
+  } elseif {[llength $loads] != 1 || [llength [$rtl_net getBTerms]] != 0
+            || ![string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]
+            || [[[[lindex $loads 0] getInst] findITerm Y] getNet] ne $out_net} {
+    error "top scan stitch: [$latch getName] does not drive scan_out\[$chain\] alone"
   }
+  $q_iterm disconnect
+  set source [odb::dbNet_create $block "scan_own_in_$chain"]
+  $q_iterm connect $source
   puts $chain_file "$chain $position [$latch getName] [[$latch getMaster] getName] [$clock getName]"
   incr position
   set previous_clock $clock
@@ -240,8 +251,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set driver [$out_net getFirstOutput]
   if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     set out_buffer [$driver getInst]
+    set old_net [[$out_buffer findITerm A] getNet]
     [$out_buffer findITerm A] disconnect
     [$out_buffer findITerm A] connect $source
+    if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+      odb::dbNet_destroy $old_net
+    }
   } else {
     foreach iterm [$out_net getITerms] { $iterm disconnect }
     set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]

@@ -80,9 +80,7 @@ module pcc_top (
 
   logic [7:0][7:0]  scan_partition_in;
   logic [7:0][7:0]  scan_partition_out;
-  // verilator lint_off UNUSEDSIGNAL
   logic [7:0]       scan_own_in;
-  // verilator lint_on UNUSEDSIGNAL
 
   // Resets
   pcc_reset_distribution u_reset_distribution (
@@ -506,8 +504,8 @@ module pcc_top (
     .q        (scan_own_in)
   );
 
-  // The top's own segment is inserted after synthesis from scan_own_in to
-  // scan_out, so the end of the chains is left open here.
-  assign scan_out = 8'd0;
+  // The flow inserts the top's own flip-flops between scan_own_in and
+  // scan_out after placement.
+  assign scan_out = scan_own_in;
 
 endmodule
