@@ -295,10 +295,10 @@ of every partition from north to south, with a lockup latch after each copy
 transparent while its clock is low, on ``clk_core`` for chains 0 to 6 and
 ``clk_ring`` for chain 7). The latch after partition i therefore holds, while
 the clock is high, the bit that partition i shifted out on the last rising
-edge, and partition i + 1 samples that bit on the next rising edge. The
-latch after partition 7 drives ``scan_own_in[k]``, which the RTL leaves
-open. After placement the flow runs chain k from that latch through the
-top's own flip-flops by location to ``scan_out[k]``: about 187 flip-flops on
+edge, and partition i + 1 samples that bit on the next rising edge. In the
+RTL the latch after partition 7 drives ``scan_out[k]`` directly. After
+placement the flow runs chain k from that latch through the top's own
+flip-flops by location to ``scan_out[k]``: about 187 flip-flops on
 each ``clk_core`` chain and 223 on the ``clk_ring`` chain, so the longest
 chain holds about 2,850 flip-flops. The flow adds a lockup latch of its own
 (``scan_lockup_own_n``) only where the top's segment changes clock branch.
