@@ -35,10 +35,14 @@ step flow-partition make --no-print-directory partition-views PCC_CORES="$cores"
 [ "$failed" -eq 0 ] || { echo "signoff_all: the partition did not build"; exit 1; }
 step flow-top make --no-print-directory top-final PCC_CORES="$cores"
 
-# Run the sign-off command on each level. The top's levels check reads the
+# Run the sign-off command on each level, on the databases built above. The
+# run records its figures in runs/signoff.csv, so that the record names the
+# databases that were signed rather than those of an earlier run; commit
+# that file with the run's record. The top's levels check reads the
 # partition's whole run in its default folder, so the partition goes first.
-step signoff-pcc_partition signoff run signoff/pcc_partition.toml
-step signoff-pcc_top signoff run signoff/pcc_top.toml
+record=${PCC_SIGNOFF_RECORD:---record}
+step signoff-pcc_partition signoff run signoff/pcc_partition.toml $record
+step signoff-pcc_top signoff run signoff/pcc_top.toml $record
 
 # Run the project's own checks on the final databases
 step scan-shift-partition make --no-print-directory scan-shift PCC_SCAN_LEVEL=partition \
