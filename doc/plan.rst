@@ -336,10 +336,52 @@ limit of 50,000 is untouched.
      - up to M6
    * - Top, own cells
      - 14,000
-     - see ``runs/``
+     - 7,000 synthesized cells
      - 28,000
      - up to M7
      - M8 and M9
+
+The top's synthesis gives 6,681 cells of its own (run top-route-9), the 64
+scan lockup latches among them, so its planned size is corrected from
+14,000 to 7,000 synthesized cells. The routed top holds far more instances
+than its logic, because the 1:2.5 outline needs taps and end caps in every
+row and hold repair across the partition boundary adds thousands of
+buffers. ``make instance-counts`` sorts a database's instances by what
+made them. In run top-route-9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Synthesized netlist
+     - Routed
+   * - Logic from synthesis (resized in the flow)
+     - 6,681
+     - 6,370
+   * - Clock tree and partition delivery
+     - 0
+     - 540
+   * - Hold buffers
+     - 0
+     - 6,118
+   * - Other repair buffers
+     - 0
+     - 812
+   * - Port buffers
+     - 0
+     - 1,210
+   * - Scan buffers added by the stitching
+     - 0
+     - 8
+   * - Taps and end caps
+     - 0
+     - 10,637
+   * - All of the above, against the limit of 28,000
+     - 6,681
+     - 25,695
+   * - Fill and decap cells, not counted
+     - 0
+     - 194,628
 
 D is 31, not the 24 of the first plan: once the drain reads all 32 hits of a
 crossing whose successor is empty, 24 entries would no longer compare every
@@ -363,10 +405,14 @@ utilization of 52%, memories counted:
 * core width (2,185 + 6,976) / (0.52 x 84.24) = 209.1 um, which rounds up to
   3,873 sites (209.142 um).
 
-The die is 211.3 x 86.4 um, 2.45:1. The requirement's "about 3:1" assumed
-the first estimate of 25,000 instances. With the smaller design the
-utilization rule and the fixed height together give 2.45:1, and the
-utilization rule is kept.
+The die is 211.3 x 86.4 um (18,256.5 um2), 2.45:1. The requirement's
+"about 3:1" assumed the first estimate of 25,000 instances. With the height
+fixed by the memory, 3:1 needs a die 3 x 86.4 = 259.2 um wide, a core of
+257.0 um, and so a starting utilization of
+(2,185 + 6,976) / (84.24 x 257.0) = 42.3%. That die would cover 22,395 um2,
+above the specification's die area goal of 18,400 um2, which the 52%
+starting utilization sets. Both cannot hold, so the utilization rule and
+the area goal are kept and the outline ratio stays a listed miss.
 
 The flow runs west to east. The histogram memories stand at the west end as
 two facing pairs (MY, channel, R0) with 18 um channels. The read-modify-write

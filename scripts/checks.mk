@@ -16,8 +16,9 @@ PCC_SCAN_PARTITION_NETLIST ?= $(if $(filter top,$(PCC_SCAN_LEVEL)),$(PCC_CHECK_R
 PCC_FLAT_ODB ?= $(PCC_CHECK_RESULTS)/pcc_top/base/6_final.odb
 PCC_FLAT_VIEWS ?= $(PCC_CHECK_RESULTS)/pcc_partition/base/views
 PCC_FLAT_PARASITICS ?= extract
+PCC_COUNT_ODB ?= $(PCC_CHECK_RESULTS)/pcc_top/base/6_final.odb
 
-.PHONY: reset-x-rtl reset-x-netlist slvt-share scan-shift flat-timing
+.PHONY: reset-x-rtl reset-x-netlist slvt-share scan-shift flat-timing instance-counts
 
 # reset X, both levels from the RTL
 reset-x-rtl:
@@ -47,3 +48,8 @@ scan-shift:
 # An unrouted top needs PCC_FLAT_PARASITICS=estimate.
 flat-timing:
 	cd $(PCC_ROOT) && scripts/flat_timing.sh --parasitics $(PCC_FLAT_PARASITICS) $(PCC_FLAT_ODB) $(PCC_FLAT_VIEWS)
+
+# instance counts of a database by kind, a report
+instance-counts:
+	@[ -f $(PCC_COUNT_ODB) ] || { echo "instance counts: FAIL missing $(PCC_COUNT_ODB)"; exit 1; }
+	PCC_COUNT_ODB=$(PCC_COUNT_ODB) openroad -exit -no_init -no_splash $(PCC_ROOT)/scripts/instance_counts.tcl | grep '^instance counts:'
