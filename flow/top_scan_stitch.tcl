@@ -36,6 +36,31 @@ proc top_scan_lockup {source clock x y} {
   return [list $latch $latch_net]
 }
 
+# Take out the buffers that timing-driven placement put on a scan net, up to
+# its one final load, and return the driver's net. The latches are placed
+# beside the pins below, so those buffers only add delay. A buffer that
+# drives a port stays, because the chain's end reuses it.
+proc top_scan_unbuffer {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} break
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} break
+    set buffered [[$buffer findITerm Y] getNet]
+    if {$buffered eq "NULL" || [llength [$buffered getBTerms]] != 0} break
+    set moved [lmap iterm [$buffered getITerms] {expr {[$iterm getInst] eq $buffer ? [continue] : $iterm}}]
+    odb::dbInst_destroy $buffer
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbNet_destroy $buffered
+    incr ::top_scan_unbuffered
+  }
+  return $net
+}
+set ::top_scan_unbuffered 0
+
 # Find the RTL's lockup latch of a chain after a partition, check that it
 # alone takes the partition's scan output and is on the chain's clock, and
 # place it at the given point.
@@ -48,6 +73,7 @@ proc top_scan_rtl_lockup {partition chain clock out_iterm x y} {
     error "top scan stitch: $name is a [[$latch getMaster] getName], not a DLL lockup latch"
   }
   set net [$out_iterm getNet]
+  if {$net ne "NULL"} { set net [top_scan_unbuffer $net] }
   if {$net eq "NULL" || [[$latch findITerm D] getNet] ne $net || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
     error "top scan stitch: u_partition_$partition scan_out\[$chain\] does not drive $name alone"
   }
@@ -115,6 +141,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set to [$next_iterm getBBox]
     set latch [top_scan_rtl_lockup $index $chain $clock $out_iterm [$from xMin] [expr {([$from yMin] + [$to yMax]) / 2}]]
     set latch_net [[$latch findITerm Q] getNet]
+    if {$latch_net ne "NULL"} { set latch_net [top_scan_unbuffer $latch_net] }
     if {$latch_net eq "NULL" || [$next_iterm getNet] ne $latch_net || [llength [$latch_net getITerms]] != 2} {
       error "top scan stitch: [$latch getName] does not drive [[lindex $partitions [expr {$index + 1}]] getName] scan_in\[$chain\] alone"
     }
@@ -209,6 +236,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set q_iterm [$latch findITerm Q]
   set rtl_net [$q_iterm getNet]
+  if {$rtl_net ne "NULL"} { set rtl_net [top_scan_unbuffer $rtl_net] }
   if {$rtl_net eq "NULL"} { error "top scan stitch: [$latch getName] drives nothing, not scan_out\[$chain\]" }
   set loads [lmap iterm [$rtl_net getITerms] {expr {$iterm eq $q_iterm ? [continue] : $iterm}}]
   if {$rtl_net eq $out_net} {
@@ -285,4 +313,4 @@ foreach inst [$block getInsts] {
     incr removed
   }
 }
-puts "top scan stitch: 64 lockup latches of the RTL placed, $lockups added in the own segments, $removed idle tie cells removed"
+puts "top scan stitch: 64 lockup latches of the RTL placed, $::top_scan_unbuffered placement buffers taken off their nets, $lockups latches added in the own segments, $removed idle tie cells removed"
