@@ -242,7 +242,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$rtl_net eq $out_net} {
     if {[llength $loads] != 0} { error "top scan stitch: [$rtl_net getName] drives more than scan_out\[$chain\]" }
   } elseif {[llength $loads] != 1 || [llength [$rtl_net getBTerms]] != 0
-            || ![string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]
+            || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]
             || [[[[lindex $loads 0] getInst] findITerm Y] getNet] ne $out_net} {
     error "top scan stitch: [$latch getName] does not drive scan_out\[$chain\] alone"
   }
