@@ -79,7 +79,9 @@ from the first review and S1 to S5 from a second one.
      - high
      - The timebase runs free after the first ``ttc_bc0``; a later one off
        phase 0 of crossing 0 is counted and flagged. ``ttc_oc0`` acts at the
-       next crossing 0.
+       next crossing 0, or one orbit later when it arrives in the last three
+       cycles of an orbit, where the timebase has already decided the next
+       orbit.
      - Top bench run ``timebase`` against the model.
    * - R9
      - Histogram macros side by side would send 866 nets over the next macro

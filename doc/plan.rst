@@ -158,11 +158,13 @@ buffers. ``xcnt_clusters`` has 6 bits (0 to 32) and ``lumi_clusters`` 9 bits
 
 The histogram is four single-port 256x128 memories, 4096 bins of 32 bits
 (3564 used): bin c in memory c[11:10], word c[9:2], lane c[1:0]. Each
-crossing's bin is read two cycles after its count is final and written two
-cycles later, one crossing every 22 cycles, so the single port is never
-contended. In the first orbit of a nibble, as the slot's ``bx_first_orbit``
-flag marks it, the old value goes to the top on ``hist_data`` and is replaced
-by the new count, so readout needs no extra port. A bin holds at most 32
+crossing's bin is read in the cycle in which its count is reported and
+written two cycles later, one crossing every 22 cycles, so the single port
+is never contended. In the first orbit of a nibble, as the slot's
+``bx_first_orbit`` flag marks it, the old value goes to the top on
+``hist_data`` and is replaced by the new count, so readout needs no extra
+port. The first nibble after a core reset has no such orbit, because its
+bins were just cleared, so it sends nothing on ``hist_data``. A bin holds at most 32
 clusters for 4096 orbits (131,072), well inside 32 bits.
 
 After a core reset both counter memories are cleared by a sweep of 64 and 256
@@ -244,7 +246,9 @@ cycles (80 ns): the core reset must reach each node's ring side through a
 two-stage synchronizer, and the ring reset must outlast the longest
 handshake step, one ring cycle plus the synchronizer. Both are far longer
 than the 4 ``clk_core`` cycles of the reset pipeline itself. The sweeps run
-after the release, and until they end the counter reads answer busy.
+after the release. A module counter read answers busy during the 64-cycle
+sweep of the module counter memory; every other read is answered during
+both sweeps.
 
 Memories and wrappers
 ---------------------
