@@ -66,11 +66,11 @@ partition-place: partition-floorplan
 # Write the partition's views, one corner a session, so that the fast view
 # keeps the fast clock-to-output.
 PCC_ABSTRACT_SOURCE ?= 3_place
-PCC_ABSTRACT_RUN = run RUN_SCRIPT=$(PCC_ROOT)/flow/partition_abstract.tcl PCC_ABSTRACT_SOURCE=$(PCC_ABSTRACT_SOURCE)
+PCC_ABSTRACT_RUN = run RUN_SCRIPT=$(PCC_ROOT)/flow/write_views.tcl PCC_ABSTRACT_SOURCE=$(PCC_ABSTRACT_SOURCE)
 partition-abstract: partition-place
-	$(call pcc_stage,partition,abstract_slow,$(PCC_ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow,$(PCC_ROOT)/flow/partition_abstract.tcl,$(PCC_STAMPS)/partition.place,$(PCC_RESULTS_partition)/pcc_partition_slow.lib)
-	$(call pcc_stage,partition,abstract_fast,$(PCC_ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast,$(PCC_ROOT)/flow/partition_abstract.tcl,$(PCC_STAMPS)/partition.place,$(PCC_RESULTS_partition)/pcc_partition_fast.lib)
-	$(call pcc_stage,partition,abstract_typical,$(PCC_ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_typical CORNERS=typical,$(PCC_ROOT)/flow/partition_abstract.tcl,$(PCC_STAMPS)/partition.place,$(PCC_RESULTS_partition)/pcc_partition_typical.lib)
+	$(call pcc_stage,partition,abstract_slow,$(PCC_ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow,$(PCC_ROOT)/flow/write_views.tcl,$(PCC_STAMPS)/partition.place,$(PCC_RESULTS_partition)/pcc_partition_slow.lib)
+	$(call pcc_stage,partition,abstract_fast,$(PCC_ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast,$(PCC_ROOT)/flow/write_views.tcl,$(PCC_STAMPS)/partition.place,$(PCC_RESULTS_partition)/pcc_partition_fast.lib)
+	$(call pcc_stage,partition,abstract_typical,$(PCC_ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_typical CORNERS=typical,$(PCC_ROOT)/flow/write_views.tcl,$(PCC_STAMPS)/partition.place,$(PCC_RESULTS_partition)/pcc_partition_typical.lib)
 
 # Hold the placed partition to the floorplan and scan targets, and read each
 # mode's SDC on it. A warning in the SDC read, a missing PASS line, a crash or
@@ -122,9 +122,9 @@ partition-final: partition-route
 # Hand-off views of the routed partition, for the top: LEF, netlist, SDC and
 # one Liberty view and SPEF a corner, each corner in a session of its own.
 PCC_VIEWS_partition = $(PCC_RESULTS_partition)/views
-PCC_VIEWS_RUN = run RUN_SCRIPT=$(PCC_ROOT)/flow/partition_abstract.tcl PCC_ABSTRACT_SOURCE=6_final \
+PCC_VIEWS_RUN = run RUN_SCRIPT=$(PCC_ROOT)/flow/write_views.tcl PCC_ABSTRACT_SOURCE=6_final \
 	PCC_VIEWS_DIR=$(PCC_VIEWS_partition) PCC_VIEWS_SDC=$(PCC_ROOT)/constraints/pcc_partition_func.sdc
-PCC_VIEWS_INPUTS_partition = $(PCC_ROOT)/flow/partition_abstract.tcl $(PCC_ROOT)/constraints/pcc_partition_func.sdc
+PCC_VIEWS_INPUTS_partition = $(PCC_ROOT)/flow/write_views.tcl $(PCC_ROOT)/constraints/pcc_partition_func.sdc
 partition-views: partition-final
 	$(call pcc_stage,partition,views_slow,$(PCC_VIEWS_RUN) RUN_LOG_NAME_STEM=views_slow CORNERS=slow,$(PCC_VIEWS_INPUTS_partition),$(PCC_STAMPS)/partition.final,$(PCC_VIEWS_partition)/pcc_partition_slow.lib)
 	$(call pcc_stage,partition,views_fast,$(PCC_VIEWS_RUN) RUN_LOG_NAME_STEM=views_fast CORNERS=fast,$(PCC_VIEWS_INPUTS_partition),$(PCC_STAMPS)/partition.final,$(PCC_VIEWS_partition)/pcc_partition_fast.lib)
