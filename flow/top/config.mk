@@ -23,6 +23,7 @@ export ADDITIONAL_LEFS = $(PCC_PARTITION_TOP_LEF)
 export ADDITIONAL_LIBS = $(PCC_PARTITION_VIEWS)/pcc_partition_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PCC_PARTITION_VIEWS)/pcc_partition_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PCC_PARTITION_VIEWS)/pcc_partition_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PCC_PARTITION_VIEWS)/pcc_partition_typical.lib
 
 include $(dir $(DESIGN_CONFIG))synth.mk
 include $(dir $(DESIGN_CONFIG))floorplan.mk
