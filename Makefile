@@ -8,6 +8,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 all: partition-place top-place
 
 include flow/top.mk
+include flow/views.mk
 -include scripts/checks.mk
 -include scripts/level_targets.mk
 -include scripts/correlation.mk
