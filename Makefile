@@ -17,10 +17,11 @@ include flow/views.mk
 check:
 	scripts/run_checks.sh
 
-# Both levels from RTL to GDS, the sign-off command on each, and the
-# project's own checks. It takes hours and runs outside CI. The top's views
-# are chosen once the partition is built, not when this Makefile is read,
-# which in an empty build folder is before the routed views exist.
+# Both levels from RTL to GDS, their hand-off views, the sign-off command on
+# each, and the project's own checks. It takes hours and runs outside CI.
+# The top's views are chosen once the partition is built, not when this
+# Makefile is read, which in an empty build folder is before the routed views
+# exist.
 signoff:
 	env -u PCC_PARTITION_VIEWS scripts/signoff_all.sh
 

@@ -35,6 +35,20 @@ step flow-partition make --no-print-directory partition-views PCC_CORES="$cores"
 [ "$failed" -eq 0 ] || { echo "signoff_all: the partition did not build"; exit 1; }
 step flow-top make --no-print-directory top-final PCC_CORES="$cores"
 
+# Pack both levels' hand-off views. A top that did not build would leave an
+# older one in its place, so the step then fails without running. Each run
+# is named after this commit unless the environment names it.
+label="signoff_all at $(git rev-parse --short HEAD 2>/dev/null || echo 'an unknown commit')"
+export PCC_RUN_NAME_partition=${PCC_RUN_NAME_partition:-$label}
+export PCC_RUN_NAME_top=${PCC_RUN_NAME_top:-$label}
+if [ "$failed" -eq 0 ]; then
+    step views make --no-print-directory views PCC_CORES="$cores"
+else
+    failed=$((failed + 1))
+    failures+=(views)
+    echo "signoff_all views: FAIL, not run because the top did not build"
+fi
+
 # Run the sign-off command on each level, on the databases built above. The
 # run records its figures in runs/signoff.csv, so that the record names the
 # databases that were signed rather than those of an earlier run; commit
