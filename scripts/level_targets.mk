@@ -3,7 +3,8 @@
 PCC_TARGETS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PCC_TARGETS_FLOW ?= $(or $(FLOW_HOME),/opt/orfs/flow)
 PCC_TARGETS_RESULTS ?= $(PCC_TARGETS_ROOT)/build/flow/results/asap7
-PCC_TARGETS_OUT ?= $(PCC_TARGETS_ROOT)/build/checks_own/level_targets
+PCC_TARGETS_CORNER ?= slow
+PCC_TARGETS_OUT ?= $(PCC_TARGETS_ROOT)/build/checks_own/level_targets$(if $(filter slow,$(PCC_TARGETS_CORNER)),,_$(PCC_TARGETS_CORNER))
 PCC_TARGETS_LEVELS ?= partition top
 PCC_TARGETS_THREADS ?= 4
 PCC_TARGETS_TIMEOUT ?= 1800
@@ -19,17 +20,26 @@ PCC_TARGETS_SDC_partition ?= $(basename $(PCC_TARGETS_ODB_partition)).sdc
 PCC_TARGETS_SDC_top ?= $(basename $(PCC_TARGETS_ODB_top)).sdc
 PCC_TARGETS_PARASITICS_partition ?= $(basename $(PCC_TARGETS_ODB_partition)).spef
 PCC_TARGETS_PARASITICS_top ?= $(basename $(PCC_TARGETS_ODB_top)).spef
-PCC_TARGETS_PARTITION_LIB ?= $(PCC_TARGETS_RESULTS)/pcc_partition/base/views/pcc_partition_slow.lib
+PCC_TARGETS_PARTITION_LIB ?= $(PCC_TARGETS_RESULTS)/pcc_partition/base/views/pcc_partition_$(PCC_TARGETS_CORNER).lib
+
+# The targets are set at SS. Another corner (fast or typical) reports the same
+# figures there, against the same limits.
+PCC_TARGETS_LIB_SET = $(or $(PCC_TARGETS_LIB_SET_$(PCC_TARGETS_CORNER)),$(error PCC_TARGETS_CORNER is $(PCC_TARGETS_CORNER), not slow, typical or fast))
+PCC_TARGETS_LIB_SET_slow = WC_NLDM_LIB_FILES
+PCC_TARGETS_LIB_SET_typical = TC_NLDM_LIB_FILES
+PCC_TARGETS_LIB_SET_fast = BC_NLDM_LIB_FILES
 
 # Print one variable of a level's flow configuration.
 pcc_targets_setting = $(MAKE) --no-print-directory -s -C $(PCC_TARGETS_FLOW) -f $(PCC_TARGETS_FLOW)/Makefile \
 	DESIGN_CONFIG=$(PCC_TARGETS_ROOT)/flow/$(1)/config.mk print-$(2) | sed -n 's/^$(2): //p'
 
 # Run one level, keep its log and leave its verdict in the log's last line.
-# The slow libraries are the kit's SS lists of the level plus the memories.
+# The libraries are the kit's lists of the level at the corner, plus the
+# memories, which have a typical view only.
 define pcc_targets_run
 	echo "level targets: $(1), log in $(PCC_TARGETS_OUT)/$(1).log"; \
-	wc_libs=$$($(call pcc_targets_setting,$(1),WC_NLDM_LIB_FILES)); \
+	echo "level targets: $(1) at the $(PCC_TARGETS_CORNER) corner"; \
+	corner_libs=$$($(call pcc_targets_setting,$(1),$(PCC_TARGETS_LIB_SET))); \
 	memory_libs=$$($(call pcc_targets_setting,partition,ADDITIONAL_LIBS)); \
 	( PCC_TARGETS_LEVEL=$(1) \
 	  PCC_TARGETS_ODB=$(PCC_TARGETS_ODB_$(1)) \
@@ -40,7 +50,7 @@ define pcc_targets_run
 	  PCC_TARGETS_RC_TCL=$(PCC_TARGETS_FLOW)/platforms/asap7/setRC.tcl \
 	  PCC_TARGETS_RCX_RULES=$(PCC_TARGETS_FLOW)/platforms/asap7/rcx_patterns.rules \
 	  PCC_TARGETS_SPEF_OUT=$(PCC_TARGETS_OUT)/$(1).spef \
-	  PCC_TARGETS_LIBS="$$wc_libs $$memory_libs" \
+	  PCC_TARGETS_LIBS="$$corner_libs $$memory_libs" \
 	  timeout $(PCC_TARGETS_TIMEOUT) openroad -exit -no_init -no_splash -threads $(PCC_TARGETS_THREADS) \
 	    $(PCC_TARGETS_ROOT)/scripts/level_targets.tcl 2>&1; \
 	  echo "level_targets: $(1) exit status $$?" ) | tee $(PCC_TARGETS_OUT)/$(1).log | \

@@ -192,13 +192,13 @@ if {$level eq "top"} {
   }
 }
 
-# slow corner timing
+# timing at the corner of the libraries
 puts "level_targets: $level reading [llength $libraries] Liberty files"
 foreach library $libraries {
   if {[catch {read_liberty $library} message]} { fail "read_liberty $library: $message" }
 }
 
-# Every master with a function needs a slow view, or its arcs drop out unseen.
+# Every master with a function needs a view, or its arcs drop out unseen.
 set masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -209,7 +209,7 @@ set unviewed {}
 foreach master [dict keys $masters] {
   if {[llength [get_lib_cells -quiet */$master]] == 0} { lappend unviewed $master }
 }
-if {[llength $unviewed] > 0} { fail "no slow Liberty view for [llength $unviewed] masters[examples $unviewed]" }
+if {[llength $unviewed] > 0} { fail "no Liberty view for [llength $unviewed] masters[examples $unviewed]" }
 
 # The committed SDC measures its port budgets from the built tree only when
 # this is set. It changes no clock arrival.
@@ -304,7 +304,7 @@ proc pin_latency {pin period} {
 }
 
 # Return the partition's own insertion delay, earliest and latest in ps, for
-# a clock pin and edge, as its slow view gives it.
+# a clock pin and edge, as its view gives it.
 proc view_insertion {lib port edge} {
   set handle [open $lib]
   set text [read $handle]
