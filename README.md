@@ -64,13 +64,14 @@ Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | Command | What it does |
 |---|---|
 | `make check` | the test command: lock, design, bench, coverage and mutants of both levels, the partition flow through placement with its floorplan and constraint checks, the early sign-off of both levels, the reset X simulation and the SLVT share |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each, partition first, and the project's own checks; it takes hours and runs outside CI |
+| `make signoff` | both levels from RTL to GDS, their hand-off views, the sign-off command on each, partition first, and the project's own checks; it takes hours and runs outside CI |
 | `make partition-final`, `make partition-views` | the partition to GDS, and its hand-off views (LEF, Liberty and SPEF a corner, netlist, SDC) one corner a session |
+| `make views PCC_RUN_NAME_partition=NAME PCC_RUN_NAME_top=NAME` | both levels' hand-off set in `build/views` (GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, the mode SDCs and the technology lists) with a manifest naming each file's sha256, the commit and the runs; the packed views are checked in openroad |
 | `make top-final` | the top to GDS on the partition's routed views, through the ECO stage (`make top-eco`) that balances the partitions' clocks and repairs slew and hold against the routed top's own extraction |
 | `make top-clock-offsets PCC_OFFSET_RUN=NAME` | measures on a finished top how much later extraction puts each partition's clock than the clock tree step's estimate, and writes `flow/top_clock_offsets.tcl` for the balance |
 | `make scan-shift`, `make reset-x-rtl`, `make reset-x-netlist`, `make slvt-share` | scan shift through every chain, the four-state reset simulation, the SLVT share |
 | `make flat-timing` | the whole hierarchy in sta, every mode and corner, each copy with its own parasitics |
-| `make level-targets` | utilization, outline, channels, clock skew and insertion delay at each level |
+| `make level-targets` | utilization, outline, channels, clock skew and insertion delay at each level, at SS or at the corner that `PCC_TARGETS_CORNER` names |
 | `make correlation-rc`, `make correlation-margins` | the two correlation records |
 | `make cases` | the directed test cases, from the reference models |
 
@@ -89,7 +90,7 @@ own check named there stands in.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the specification, the interface, the design review |
+| `doc/` | the specification, the interface, the integration guide, the design review |
 | `rtl/` | SystemVerilog: `common/` wrappers and the ring node, `partition/`, `top/` |
 | `tb/`, `model/`, `tests/cases/` | testbenches, reference models, directed cases |
 | `constraints/` | SDC by level and mode |
