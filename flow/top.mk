@@ -43,8 +43,8 @@ PCC_FLOORPLAN_INPUTS_top = $(PCC_ROOT)/flow/top/floorplan.mk $(PCC_ROOT)/flow/to
 	$(PCC_ROOT)/flow/top_regions.tcl $(PCC_ROOT)/flow/top_pdn.tcl
 PCC_PLACE_INPUTS_top = $(PCC_ROOT)/flow/top/place.mk $(PCC_ROOT)/flow/top_global_place.tcl $(PCC_ROOT)/flow/top_scan_stitch.tcl $(PCC_ROOT)/flow/top_port_buffers.tcl $(PCC_ROOT)/flow/top_test_nets.tcl \
 	$(PCC_ROOT)/flow/top_release.tcl $(PCC_ROOT)/flow/place_connect.tcl
-PCC_CTS_INPUTS_top = $(PCC_ROOT)/flow/top/cts.mk $(PCC_ROOT)/flow/top_cts_setup.tcl $(PCC_ROOT)/flow/top_cts_repair.tcl $(PCC_ROOT)/flow/top_clock_spine.tcl $(PCC_ROOT)/flow/top_clock_offsets.tcl $(PCC_ROOT)/flow/top_clock_balance.tcl
-PCC_GRT_INPUTS_top = $(PCC_ROOT)/flow/top/route.mk $(PCC_ROOT)/flow/top_ttc_channel.tcl
+PCC_CTS_INPUTS_top = $(PCC_ROOT)/flow/top/cts.mk $(PCC_ROOT)/flow/top_cts_setup.tcl $(PCC_ROOT)/flow/top_cts_repair.tcl $(PCC_ROOT)/flow/top_clock_spine.tcl $(PCC_ROOT)/flow/top_clock_offsets.tcl $(PCC_ROOT)/flow/top_clock_balance.tcl $(PCC_ROOT)/flow/top_boundary_hold.tcl
+PCC_GRT_INPUTS_top = $(PCC_ROOT)/flow/top/route.mk $(PCC_ROOT)/flow/top_ttc_channel.tcl $(PCC_ROOT)/flow/top_grt_pre.tcl $(PCC_ROOT)/flow/top_grt_post.tcl $(PCC_ROOT)/flow/top_boundary_hold.tcl
 PCC_GDS_top = $(wildcard $(PCC_RESULTS_partition)/6_final.gds)
 PCC_FINAL_INPUTS_top = $(PCC_ROOT)/flow/top/final.mk $(PCC_ROOT)/flow/top_final_rc.tcl $(PCC_GDS_top)
 
@@ -119,8 +119,9 @@ ci-flow: partition-check partition-abstract top-synth
 	signoff run signoff/pcc_partition.toml --early $(PCC_RESULTS_partition)/3_place.odb
 	signoff run signoff/pcc_top.toml --early $(PCC_RESULTS_top)/1_2_yosys.v -D partition_views=$(PCC_PARTITION_VIEWS)
 
-# Measure how much later the final extraction puts each partition's clock
-# against the top's registers than the clock tree step's estimate did, and
+# Measure how much later the routed extraction before the ECO puts each
+# partition's clock against the top's registers than the clock tree step's
+# estimate did, and
 # write flow/top_clock_offsets.tcl for the next run's balance. Name the run
 # that built the databases: make top-clock-offsets PCC_OFFSET_RUN=top-route-N
 PCC_OFFSET_DIR = $(PCC_ROOT)/build/checks_own/clock_offsets
@@ -128,11 +129,11 @@ PCC_OFFSET_DIR = $(PCC_ROOT)/build/checks_own/clock_offsets
 top-clock-offsets:
 	@[ -n "$(PCC_OFFSET_RUN)" ] || { echo "top clock offsets: name the run with PCC_OFFSET_RUN"; exit 1; }
 	@mkdir -p $(PCC_OFFSET_DIR)
-	@for stage in cts final; do \
+	@for stage in cts routed; do \
 	  timeout 1200 $(PCC_ORFS_top) run RUN_SCRIPT=$(PCC_ROOT)/scripts/clock_offsets.tcl RUN_LOG_NAME_STEM=clock_offsets_$$stage \
 	    PCC_OFFSET_STAGE=$$stage PCC_OFFSET_OUT=$(PCC_OFFSET_DIR)/$$stage.txt PCC_ROOT=$(PCC_ROOT) \
 	    > $(PCC_OFFSET_DIR)/$$stage.log 2>&1 || { tail -n 20 $(PCC_OFFSET_DIR)/$$stage.log; exit 1; }; \
 	  grep '^clock offsets:' $(PCC_OFFSET_DIR)/$$stage.log; \
 	done
-	$(PYTHON_EXE) $(PCC_ROOT)/scripts/clock_offsets.py --cts $(PCC_OFFSET_DIR)/cts.txt --final $(PCC_OFFSET_DIR)/final.txt \
+	$(PYTHON_EXE) $(PCC_ROOT)/scripts/clock_offsets.py --cts $(PCC_OFFSET_DIR)/cts.txt --routed $(PCC_OFFSET_DIR)/routed.txt \
 	  --run $(PCC_OFFSET_RUN) --out $(PCC_ROOT)/flow/top_clock_offsets.tcl

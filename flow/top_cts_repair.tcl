@@ -37,10 +37,13 @@ set_input_delay {*}[at_mean_arrival clk_ring] -min 0 -add_delay [get_ports scan_
 # repeats those wires, and the margin keeps half of that allowance.
 set_input_delay {*}[at_mean_arrival clk_core] -min -20 [get_ports {hit_in_valid[*] hit_in_data[*]}]
 
-# repair
+# Repair, with hold across the partition boundary left to the ECO
+source [file join [file dirname [info script]] top_boundary_hold.tcl]
+pcc_boundary_hold_defer
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+pcc_boundary_hold_restore
 check_placement -verbose
 global_connect
 report_metrics 4 "cts after the port budgets"

@@ -78,9 +78,17 @@ foreach clock {clk_core clk_ring} {
 }
 eco_report "after the clock balance"
 
+# Time the hit inputs to their port budget again. The clock tree step asks
+# 20 ps more for the estimate's error on the partitions' clock pins, and
+# this repair times against the extraction: in run top-route-9 that 20 ps
+# alone cost about 1,130 of the 1,393 hold buffers that this stage added on
+# the hit inputs.
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {hit_in_valid[*] hit_in_data[*]}]
+
 # Slew and capacitance to the limits, then hold, against the extraction.
 # The nets that the repair makes have no extraction and count no wire
-# (EST-0027).
+# (EST-0027). Hold through the partitions' outputs is repaired here only.
+
 repair_design -slew_margin $::env(PCC_ECO_SLEW_MARGIN) -cap_margin $::env(PCC_ECO_CAP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 

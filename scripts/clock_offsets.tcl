@@ -3,8 +3,12 @@
 # Run by make top-clock-offsets in the flow's environment, once with
 # PCC_OFFSET_STAGE=cts on the clock tree database and its placement
 # estimate, as the clock balance reads it, and once with
-# PCC_OFFSET_STAGE=final on the final database and the final report's
-# extraction. Each writes, for every partition and clock, the SS error of
+# PCC_OFFSET_STAGE=routed on the routed database before the ECO and the
+# ECO's extraction of it. The ECO balances the partitions again, so the
+# final database would fold its own correction into the offsets: measured
+# on run top-route-9's final database they were about 50 ps too large, two
+# register branch buffers that the clock tree step then added and the ECO
+# took out again. Each writes, for every partition and clock, the SS error of
 # the partition's registers (clock pin arrival plus the slow view's
 # insertion) against the mean of the top's registers, in ps, to
 # PCC_OFFSET_OUT. scripts/clock_offsets.py turns the two into
@@ -22,11 +26,11 @@ if {$stage eq "cts"} {
   if {![string match "*\nset_wire_rc -clock -layer M5\n*" $text]} { error "clock offsets: flow/top_cts_setup.tcl no longer sets the clock wires on M5; match it here" }
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-} elseif {$stage eq "final"} {
-  load_design 6_final.odb 6_final.sdc
-  foreach corner {slow fast} { read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef }
+} elseif {$stage eq "routed"} {
+  load_design 5_3_fillcell.odb 5_route.sdc
+  foreach corner {slow fast} { read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef }
 } else {
-  error "clock offsets: PCC_OFFSET_STAGE is $stage, not cts or final"
+  error "clock offsets: PCC_OFFSET_STAGE is $stage, not cts or routed"
 }
 source /opt/signoff/sdc.tcl
 source $root/flow/top_clock_spine.tcl
