@@ -18,7 +18,7 @@ PCC_FLAT_VIEWS ?= $(PCC_CHECK_RESULTS)/pcc_partition/base/views
 PCC_FLAT_PARASITICS ?= extract
 PCC_COUNT_ODB ?= $(PCC_CHECK_RESULTS)/pcc_top/base/6_final.odb
 
-.PHONY: reset-x-rtl reset-x-netlist slvt-share scan-shift flat-timing instance-counts
+.PHONY: reset-x-rtl reset-x-netlist slvt-share scan-shift scan-path-rtl flat-timing instance-counts
 
 # reset X, both levels from the RTL
 reset-x-rtl:
@@ -43,6 +43,10 @@ slvt-share:
 scan-shift:
 	cd $(PCC_ROOT) && scripts/scan_shift_check.sh --level $(PCC_SCAN_LEVEL) --netlist $(PCC_SCAN_NETLIST) \
 	  $(if $(PCC_SCAN_PARTITION_NETLIST),--partition-netlist $(PCC_SCAN_PARTITION_NETLIST))
+
+# scan path between the top's partition copies, from the RTL
+scan-path-rtl:
+	cd $(PCC_ROOT) && scripts/scan_path_check.py
 
 # flat timing of the top with every partition copy, each mode and corner
 # An unrouted top needs PCC_FLAT_PARASITICS=estimate.

@@ -44,6 +44,9 @@ step flow-ci make --no-print-directory ci-flow
 # four-state reset simulation of both levels' RTL
 step reset-x-rtl make --no-print-directory reset-x-rtl
 
+# lockup latches between the top's partition copies, from the RTL
+step scan-path-rtl make --no-print-directory scan-path-rtl
+
 # SLVT share of the placed partition
 step slvt-share make --no-print-directory slvt-share PCC_SLVT_ODBS=build/flow/results/asap7/pcc_partition/base/3_place.odb
 

@@ -689,14 +689,6 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
 
-# The scan path between the partition copies, which the bench reaches by the
-# RTL's instance names. The design's own bench cannot, since it also runs on
-# the netlists, so this one counts only for coverage and mutants.
-[[extra_bench]]
-top = "pcc_top_scan_tb"
-files = ["tb/pcc_top_tb_pkg.sv", "tb/pcc_top_scan_tb.sv"]
-plusargs = ["+test=scan_path"]
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,9 +1,27 @@
-// Citadel-PCC top scan path testbench
-`timescale 1ns/1ps
+// Top scan path bench
+
+`timescale 1ns / 1ps
 
 module pcc_top_scan_tb;
 
-  import pcc_top_tb_pkg::*;
+  localparam int CHAINS = 8;
+  localparam int PARTITIONS = 8;
+  localparam int LATCHES = CHAINS * PARTITIONS;
+  localparam logic [7:0] RING_CHAINS = 8'h80;
+
+  // Tester clocks at 100 MHz, clk_ring offset so that no check meets an edge
+  localparam real HALF_NS = 5.0;
+  localparam real LAUNCH_NS = 0.2;
+  localparam real RING_OFFSET_NS = 3.3;
+  localparam real SETTLE_NS = 1.0;
+  localparam int SHIFT_CYCLES = 40;
+  localparam real WATCHDOG_NS = 5000.0;
+  localparam int REPORT_LIMIT = 20;
+
+  // Compares that a full run makes, so that a skipped step cannot pass
+  localparam int HOLD_STATES = 3;
+  localparam int EXPECTED_COMPARES = 2 * CHAINS + 2 * LATCHES * LATCHES + HOLD_STATES * 4 * LATCHES
+                                     + 2 * SHIFT_CYCLES * LATCHES;
 
   logic       clk_core = 1'b0;
   logic       clk_ring = 1'b0;
@@ -47,119 +65,131 @@ module pcc_top_scan_tb;
 
   // Partition boundary
   // Force each copy's scan_out and read its scan_in by name, because the
-  // partition's RTL ties scan_out low. These names exist only in the RTL, and
-  // this bench is kept apart from the design's own so that no netlist run
-  // meets them.
-  logic [7:0][7:0] launched = '0;
-  wire  [7:0][7:0] received;
+  // partition's RTL ties scan_out low. The names are the RTL's, so this bench
+  // runs on the RTL only. Icarus evaluates a forced expression once, so the
+  // forces are issued again at every change.
+  logic [63:0] launched = '0;
+  wire  [63:0] received;
 
-  initial begin
-    force dut.u_partition_0.scan_out = launched[0];
-    force dut.u_partition_1.scan_out = launched[1];
-    force dut.u_partition_2.scan_out = launched[2];
-    force dut.u_partition_3.scan_out = launched[3];
-    force dut.u_partition_4.scan_out = launched[4];
-    force dut.u_partition_5.scan_out = launched[5];
-    force dut.u_partition_6.scan_out = launched[6];
-    force dut.u_partition_7.scan_out = launched[7];
+  initial forever begin
+    force dut.u_partition_0.scan_out = launched[7:0];
+    force dut.u_partition_1.scan_out = launched[15:8];
+    force dut.u_partition_2.scan_out = launched[23:16];
+    force dut.u_partition_3.scan_out = launched[31:24];
+    force dut.u_partition_4.scan_out = launched[39:32];
+    force dut.u_partition_5.scan_out = launched[47:40];
+    force dut.u_partition_6.scan_out = launched[55:48];
+    force dut.u_partition_7.scan_out = launched[63:56];
+    @(launched);
   end
 
-  assign received[0] = dut.u_partition_0.scan_in;
-  assign received[1] = dut.u_partition_1.scan_in;
-  assign received[2] = dut.u_partition_2.scan_in;
-  assign received[3] = dut.u_partition_3.scan_in;
-  assign received[4] = dut.u_partition_4.scan_in;
-  assign received[5] = dut.u_partition_5.scan_in;
-  assign received[6] = dut.u_partition_6.scan_in;
-  assign received[7] = dut.u_partition_7.scan_in;
+  assign received[7:0] = dut.u_partition_0.scan_in;
+  assign received[15:8] = dut.u_partition_1.scan_in;
+  assign received[23:16] = dut.u_partition_2.scan_in;
+  assign received[31:24] = dut.u_partition_3.scan_in;
+  assign received[39:32] = dut.u_partition_4.scan_in;
+  assign received[47:40] = dut.u_partition_5.scan_in;
+  assign received[55:48] = dut.u_partition_6.scan_in;
+  assign received[63:56] = dut.u_partition_7.scan_in;
 
-  string       test_name;
-  int unsigned compares;
-  int unsigned failures;
+  int compares = 0;
+  int failures = 0;
 
   task automatic fail(input string text);
     failures++;
-    if (failures <= SCAN_REPORT_LIMIT) $display("FAIL %s", text);
+    if (failures <= REPORT_LIMIT) $display("scan_path_tb: FAIL %s", text);
   endtask
 
   // Read each latch where the next copy or scan_out sees it
-  function automatic logic [7:0][7:0] latched();
-    for (int partition = 0; partition < SCAN_PARTITIONS - 1; partition++)
-      latched[partition] = received[partition + 1];
-    latched[SCAN_PARTITIONS - 1] = scan_out;
+  function automatic logic [63:0] latched();
+    return {scan_out, received[63:8]};
   endfunction
 
   // Name the place where a latch is read
-  function automatic string reader(input int partition);
-    return (partition == SCAN_PARTITIONS - 1) ? "scan_out" : $sformatf("partition %0d scan_in", partition + 1);
+  function automatic string reader(input int partition, input int chain);
+    if (partition == PARTITIONS - 1) return $sformatf("scan_out[%0d]", chain);
+    return $sformatf("partition %0d scan_in[%0d]", partition + 1, chain);
   endfunction
 
   // Compare the masked chains of every latch
-  task automatic expect_latches(input string step, input logic [7:0][7:0] expected, input logic [7:0] mask);
-    logic [7:0][7:0] seen = latched();
-    for (int partition = 0; partition < SCAN_PARTITIONS; partition++)
-      for (int chain = 0; chain < SCAN_CHAINS; chain++)
+  task automatic expect_latches(input string step, input logic [63:0] expected, input logic [7:0] mask);
+    logic [63:0] seen;
+    seen = latched();
+    for (int partition = 0; partition < PARTITIONS; partition++)
+      for (int chain = 0; chain < CHAINS; chain++)
         if (mask[chain]) begin
           compares++;
-          if (seen[partition][chain] !== expected[partition][chain])
-            fail($sformatf("%s: scan_lockup_%0d.u_chain_%0d gives %b at %s[%0d], expected %b",
-                           step, partition, chain, seen[partition][chain], reader(partition), chain,
-                           expected[partition][chain]));
+          if (seen[CHAINS * partition + chain] !== expected[CHAINS * partition + chain])
+            fail($sformatf("%s: scan_lockup_%0d.u_chain_%0d gives %b at %s, expected %b", step, partition, chain,
+                           seen[CHAINS * partition + chain], reader(partition, chain), expected[CHAINS * partition + chain]));
         end
   endtask
 
+  // Step a 32-bit xorshift generator
+  function automatic logic [31:0] next_state(input logic [31:0] state);
+    logic [31:0] value;
+    value = state ^ (state << 13);
+    value = value ^ (value >> 17);
+    return value ^ (value << 5);
+  endfunction
+
   // Make 64 bits from a seed
-  function automatic logic [7:0][7:0] pattern(input logic [31:0] seed);
-    return {mix32(seed), mix32(seed ^ 32'h5A5A_5A5A)};
+  function automatic logic [63:0] pattern(input logic [31:0] seed);
+    logic [31:0] high;
+    high = next_state(seed);
+    return {high, next_state(high)};
   endfunction
 
   // Check that scan_in reaches partition 0 bit for bit
   task automatic check_first_segment();
-    $display("scan_path: scan_in to partition 0, walking one and walking zero");
-    for (int step = 0; step < 2 * SCAN_CHAINS; step++) begin
-      logic [7:0] value = 8'(1) << (step % SCAN_CHAINS);
-      scan_in = (step < SCAN_CHAINS) ? value : ~value;
-      #1;
+    logic [7:0] value;
+    $display("scan_path_tb: scan_in to partition 0, walking one and walking zero");
+    for (int step = 0; step < 2 * CHAINS; step++) begin
+      value = 8'd1 << (step % CHAINS);
+      scan_in = (step < CHAINS) ? value : ~value;
+      #(SETTLE_NS);
       compares++;
-      if (received[0] !== scan_in)
-        fail($sformatf("scan_in %08b reaches partition 0 as %08b", scan_in, received[0]));
+      if (received[7:0] !== scan_in) fail($sformatf("scan_in %b reaches partition 0 as %b", scan_in, received[7:0]));
     end
     scan_in = '0;
   endtask
 
   // Open every latch with both clocks low
   task automatic check_transparent();
-    logic [7:0][7:0] value;
-    $display("scan_path: both clocks low, walking one and walking zero over the 64 latches");
-    for (int bit_index = 0; bit_index < 2 * SCAN_CHAINS * SCAN_PARTITIONS; bit_index++) begin
-      value = 64'(1) << (bit_index % (SCAN_CHAINS * SCAN_PARTITIONS));
-      if (bit_index >= SCAN_CHAINS * SCAN_PARTITIONS) value = ~value;
+    logic [63:0] value;
+    $display("scan_path_tb: both clocks low, walking one and walking zero over the %0d latches", LATCHES);
+    for (int step = 0; step < 2 * LATCHES; step++) begin
+      value = 64'd1 << (step % LATCHES);
+      if (step >= LATCHES) value = ~value;
       launched = value;
-      #1;
-      expect_latches($sformatf("open, bit %0d", bit_index), value, 8'hFF);
+      #(SETTLE_NS);
+      expect_latches($sformatf("open, step %0d", step), value, 8'hFF);
     end
   endtask
 
   // Raise one clock or both and change every input
   task automatic check_hold(input bit core_high, input bit ring_high, input logic [31:0] seed);
-    logic [7:0][7:0] first = pattern(seed);
-    logic [7:0]      closed = (core_high ? ~RING_CHAINS : 8'h00) | (ring_high ? RING_CHAINS : 8'h00);
-    string           step = $sformatf("clk_core %0d clk_ring %0d", core_high, ring_high);
-    $display("scan_path: %s, latches of chains %08b hold", step, closed);
+    logic [63:0] first;
+    logic [7:0]      closed;
+    string           step;
+    first = pattern(seed);
+    closed = (core_high ? ~RING_CHAINS : 8'h00) | (ring_high ? RING_CHAINS : 8'h00);
+    step = $sformatf("clk_core %0d clk_ring %0d", core_high, ring_high);
+    $display("scan_path_tb: %s, the latches of chains %b hold", step, closed);
     launched = first;
-    #1;
+    #(SETTLE_NS);
     expect_latches({step, ", before"}, first, 8'hFF);
     clk_core = core_high;
     clk_ring = ring_high;
-    #1;
+    #(SETTLE_NS);
     expect_latches({step, ", at the rising edge"}, first, 8'hFF);
     launched = ~first;
-    #1;
+    #(SETTLE_NS);
     expect_latches({step, ", held"}, first, closed);
     expect_latches({step, ", open"}, ~first, ~closed);
     clk_core = 1'b0;
     clk_ring = 1'b0;
-    #1;
+    #(SETTLE_NS);
     expect_latches({step, ", after the falling edge"}, ~first, 8'hFF);
   endtask
 
@@ -167,55 +197,59 @@ module pcc_top_scan_tb;
   // A latch must hold the previous bit while its clock is high and show the
   // bit launched at the rising edge only once the clock is low.
   task automatic shift_chains(input bit ring, input logic [31:0] seed);
-    logic [7:0]      mask = ring ? RING_CHAINS : ~RING_CHAINS;
-    string           clock = ring ? "clk_ring" : "clk_core";
-    logic [7:0][7:0] previous;
-    logic [7:0][7:0] current = launched;
-    logic [31:0]     state = seed;
+    logic [7:0]      mask;
+    string           clock;
+    logic [63:0] previous;
+    logic [63:0] current;
+    logic [31:0]     state;
+    mask = ring ? RING_CHAINS : ~RING_CHAINS;
+    clock = ring ? "clk_ring" : "clk_core";
+    current = launched;
+    state = seed;
     for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
       if (ring) @(posedge clk_ring);
       else @(posedge clk_core);
-      #(SHIFT_LAUNCH_NS);
+      #(LAUNCH_NS);
       previous = current;
-      for (int partition = 0; partition < SCAN_PARTITIONS; partition++) begin
-        state = mix32(state);
-        for (int chain = 0; chain < SCAN_CHAINS; chain++)
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        state = next_state(state);
+        for (int chain = 0; chain < CHAINS; chain++)
           if (mask[chain]) begin
-            current[partition][chain] = state[chain];
-            launched[partition][chain] = state[chain];
+            current[CHAINS * partition + chain] = state[chain];
+            launched[CHAINS * partition + chain] = state[chain];
           end
       end
-      #(SHIFT_HALF_NS / 2 - SHIFT_LAUNCH_NS);
+      #(HALF_NS / 2 - LAUNCH_NS);
       expect_latches($sformatf("%s cycle %0d, clock high", clock, cycle), previous, mask);
       if (ring) @(negedge clk_ring);
       else @(negedge clk_core);
-      #(SHIFT_HALF_NS / 2);
+      #(HALF_NS / 2);
       expect_latches($sformatf("%s cycle %0d, clock low", clock, cycle), current, mask);
     end
   endtask
 
-  // Drive both shift clocks at 100 MHz, clk_ring offset from clk_core
+  // Drive both shift clocks and shift every chain
   bit shifting = 1'b0;
-  int unsigned shifted = 0;
+  int shifted = 0;
 
   initial begin
     wait (shifting);
     repeat (SHIFT_CYCLES + 1) begin
       clk_core = 1'b1;
-      #(SHIFT_HALF_NS);
+      #(HALF_NS);
       clk_core = 1'b0;
-      #(SHIFT_HALF_NS);
+      #(HALF_NS);
     end
   end
 
   initial begin
     wait (shifting);
-    #(RING_SHIFT_OFFSET_NS);
+    #(RING_OFFSET_NS);
     repeat (SHIFT_CYCLES + 1) begin
       clk_ring = 1'b1;
-      #(SHIFT_HALF_NS);
+      #(HALF_NS);
       clk_ring = 1'b0;
-      #(SHIFT_HALF_NS);
+      #(HALF_NS);
     end
   end
 
@@ -233,34 +267,28 @@ module pcc_top_scan_tb;
 
   // Watchdog
   initial begin
-    #(SCAN_WATCHDOG_NS);
-    $display("FAIL watchdog at %0t", $time);
-    $display("BENCH FAIL");
+    #(WATCHDOG_NS);
+    $display("scan_path_tb: FAIL watchdog at %0t", $time);
+    $display("SCAN_PATH FAIL");
     $finish(0);
   end
 
-  // Run
+  // Run the steps
   initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "scan_path";
-    if (test_name != "scan_path") begin
-      $display("FAIL no test %s in this bench", test_name);
-      $display("BENCH FAIL");
-      $finish(0);
-    end
-    $display("run %s: chain k through partitions 0 to 7, a lockup latch after each copy", test_name);
-    $display("scan_path: RTL only, the bench drives and reads the partition copies' scan ports by name");
-    #1;
+    $display("scan_path_tb: RTL of pcc_top, chain k through partitions 0 to 7 with a lockup latch after each copy");
+    #(SETTLE_NS);
     check_first_segment();
     check_transparent();
     check_hold(1'b1, 1'b0, 32'h0000_0101);
     check_hold(1'b0, 1'b1, 32'h0000_0102);
     check_hold(1'b1, 1'b1, 32'h0000_0103);
-    $display("scan_path: %0d shift cycles on each clock at 100 MHz", SHIFT_CYCLES);
+    $display("scan_path_tb: %0d shift cycles on each clock at 100 MHz", SHIFT_CYCLES);
     shifting = 1'b1;
     wait (shifted == 2);
-    $display("run %s ends at %0d ns: %0d compares, %0d failures", test_name, $time, compares, failures);
-    if (failures == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL");
+    if (compares != EXPECTED_COMPARES) fail($sformatf("%0d compares made, not %0d", compares, EXPECTED_COMPARES));
+    $display("scan_path_tb: summary compares %0d failures %0d", compares, failures);
+    if (failures == 0) $display("SCAN_PATH PASS");
+    else $display("SCAN_PATH FAIL");
     $finish(0);
   end
 

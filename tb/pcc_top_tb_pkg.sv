@@ -27,17 +27,6 @@ package pcc_top_tb_pkg;
   localparam logic [3:0] STATUS_DONE_OR_BUSY = 4'h5;
   localparam logic [3:0] STATUS_ANY = 4'hF;
 
-  // Scan path
-  localparam int SCAN_CHAINS = 8;
-  localparam int SCAN_PARTITIONS = 8;
-  localparam logic [7:0] RING_CHAINS = 8'h80;
-  localparam real SHIFT_HALF_NS = 5.0;
-  localparam real SHIFT_LAUNCH_NS = 0.2;
-  localparam real RING_SHIFT_OFFSET_NS = 3.3;
-  localparam int SHIFT_CYCLES = 40;
-  localparam real SCAN_WATCHDOG_NS = 5000.0;
-  localparam int SCAN_REPORT_LIMIT = 20;
-
   // Event codes
   localparam logic [7:0] OP_TRAFFIC = 8'h01;
   localparam logic [7:0] OP_BC0 = 8'h02;
