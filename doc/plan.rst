@@ -588,6 +588,21 @@ The partition's bench runs nine tests (``workload``, ``window``,
 Each compares its outputs with the model and checks the latency of every
 crossing, and the design review table names the test for each row.
 
+The scan path between the partition copies cannot be seen at the top's
+ports, because the partition's RTL ties its ``scan_out`` low. You run it
+with ``make scan-path-rtl``, which simulates the RTL in Icarus with the
+kit's latch models (``tb/pcc_top_scan_tb.sv``). The bench forces each
+copy's ``scan_out`` and reads each copy's ``scan_in`` by instance name.
+It checks that ``scan_in[k]`` reaches partition 0, that every latch passes
+its partition's bit on its own chain while its clock is low and holds it
+while the clock is high, and it shifts 40 cycles on both clocks at
+100 MHz. The sign-off command cannot run this bench, because the design's
+bench must not reach inside the design and the mutants are simulated on a
+flattened copy without the partition instances. In that copy the latches
+after partitions 0 to 6 are removed as unused and the latch after
+partition 7 takes a constant 0, so a mutant on a lockup latch changes no
+port there.
+
 The mutants that the benches did not catch in the last runs, and why no
 test reaches them:
 
@@ -619,6 +634,11 @@ test reaches them:
    * - top
      - a counter read served in the 64th wait cycle answers busy
      - it moves the busy limit by one cycle, which the pins do not fix
+   * - top
+     - the clock of ``scan_lockup_7.u_chain_6`` inverted
+     - the latch's input is partition 7's ``scan_out``, which the RTL ties
+       low, so ``scan_out[6]`` stays 0; ``make scan-path-rtl`` fails on the
+       same change
    * - top
      - a frame to partition 3 leaks two words
      - the master discards the fragment; the partition bench's frame length

@@ -52,7 +52,7 @@ names the run that made it.
 | Top's own size | 14,000 estimated, 28,000 limit | 25,703 instances routed, most of them taps, end caps and hold buffers | top-route-9 |
 | Scan | 7 + 1 chains a partition, threaded through the top | 8 chains shift through the routed top (2,834 to 2,851 cells, 895 on clk_ring) | `make scan-shift`, top-route-2, -4, -6, -7 and -9 |
 | SLVT share | at most 32% of instances | 4.6% partition (routed), 2.80% top (routed, top-route-9) | `make slvt-share` |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 27 and 19, top 27 and 17 | `signoff run --only mutants` |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 27 and 19, top 26 and 17 | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | partition 98.8% and 98.2%, top 98.2% and 96.8% | `signoff run --only coverage`, in CI |
 
 ## Using it
@@ -63,13 +63,13 @@ Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: lock, design, bench, coverage and mutants of both levels, the partition flow through placement with its floorplan and constraint checks, the early sign-off of both levels, the reset X simulation and the SLVT share |
+| `make check` | the test command: lock, design, bench, coverage and mutants of both levels, the partition flow through placement with its floorplan and constraint checks, the early sign-off of both levels, the reset X simulation, the top's scan path simulation and the SLVT share |
 | `make signoff` | both levels from RTL to GDS, their hand-off views, the sign-off command on each, partition first, and the project's own checks; it takes hours and runs outside CI |
 | `make partition-final`, `make partition-views` | the partition to GDS, and its hand-off views (LEF, Liberty and SPEF a corner, netlist, SDC) one corner a session |
 | `make views PCC_RUN_NAME_partition=NAME PCC_RUN_NAME_top=NAME` | both levels' hand-off set in `build/views` (GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, the mode SDCs and the technology lists) with a manifest naming each file's sha256, the commit and the runs; the packed views are checked in openroad |
 | `make top-final` | the top to GDS on the partition's routed views, through the ECO stage (`make top-eco`) that balances the partitions' clocks and repairs slew and hold against the routed top's own extraction |
 | `make top-clock-offsets PCC_OFFSET_RUN=NAME` | measures on a finished top how much later extraction puts each partition's clock than the clock tree step's estimate, and writes `flow/top_clock_offsets.tcl` for the balance |
-| `make scan-shift`, `make reset-x-rtl`, `make reset-x-netlist`, `make slvt-share` | scan shift through every chain, the four-state reset simulation, the SLVT share |
+| `make scan-shift`, `make scan-path-rtl`, `make reset-x-rtl`, `make reset-x-netlist`, `make slvt-share` | scan shift through every chain, the lockup latches between the partition copies in the RTL, the four-state reset simulation, the SLVT share |
 | `make flat-timing` | the whole hierarchy in sta, every mode and corner, each copy with its own parasitics |
 | `make level-targets` | utilization, outline, channels, clock skew and insertion delay at each level, at SS or at the corner that `PCC_TARGETS_CORNER` names |
 | `make correlation-rc`, `make correlation-margins` | the two correlation records |
