@@ -603,6 +603,13 @@ after partitions 0 to 6 are removed as unused and the latch after
 partition 7 takes a constant 0, so a mutant on a lockup latch changes no
 port there.
 
+On a stitched top, ``make scan-shift`` checks the same structure in the
+netlist before it shifts. Chain k must leave partition i through
+``scan_lockup_i/u_chain_k`` alone, a ``DLLx1`` whose clock comes from the
+chain's clock port with no inverter on the way, and the top's own segment
+may begin only after ``scan_lockup_7/u_chain_k``. The only other latches
+allowed there are the flow's ``scan_lockup_own_n``.
+
 The mutants that the benches did not catch in the last runs, and why no
 test reaches them:
 

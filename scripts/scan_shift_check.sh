@@ -290,23 +290,28 @@ class Graph:
         return f"{name}[{bit}]" if name in self.module.widths else name
 
     def clock_root(self, net):
+        return self.clock_path(net)[0]
+
+    def clock_path(self, net):
+        inversions = 0
         for _ in range(64):
             ports = [member for member in self.members(net) if re.sub(r"\[\d+\]$", "", member) in self.module.directions
                      and self.module.directions[re.sub(r"\[\d+\]$", "", member)] == "input"]
             if ports:
-                return ports[0]
+                return ports[0], inversions
             drivers = self.net_drivers(net)
             if len(drivers) != 1:
-                return "undriven" if not drivers else "several drivers"
+                return ("undriven" if not drivers else "several drivers"), inversions
             name, pin = drivers[0]
             master, kind, pins = self.cells[name]
             if kind == "gate":
                 net = pins["CLK"]
             elif kind in ("buffer", "inverter"):
+                inversions += kind == "inverter"
                 net = pins["A"]
             else:
-                return f"{name} ({master})"
-        return "a loop"
+                return f"{name} ({master})", inversions
+        return "a loop", inversions
 
 
 graphs = {}
@@ -325,7 +330,7 @@ def trace(module_name, chain):
             fail(f"{module_name} has no port {port}")
     start = graph.port_bit("scan_in", chain)
     end = graph.find(graph.port_bit("scan_out", chain))
-    flops, inversions, latches, blocks = [], 0, 0, []
+    flops, inversions, latches, blocks, elements = [], 0, 0, [], []
     net = start
     visited = set()
     while graph.find(net) != end:
@@ -368,21 +373,24 @@ def trace(module_name, chain):
             if root != CHAIN_CLOCKS[chain]:
                 fail(f"{module_name} chain {chain}: {name} is clocked from {root}, not {CHAIN_CLOCKS[chain]}")
             flops.append(name)
+            elements.append(("scan", name, master, root, 0))
             inversions += 1
             net = pins["QN"]
         elif kind == "latch":
             latches += 1
+            elements.append(("latch", name, master) + graph.clock_path(pins["CLK"]))
             net = pins["Q"]
         else:
             if pin != f"scan_in[{chain}]":
                 fail(f"{module_name} chain {chain} enters {name} at {pin}")
-            length, inner_inversions, inner_latches, _ = trace(master, chain)
+            length, inner_inversions, inner_latches, _, _ = trace(master, chain)
             blocks.append((name, length))
+            elements.append(("block", name, master, None, 0))
             flops += [f"{name}/{index}" for index in range(length)]
             inversions += inner_inversions
             latches += inner_latches
             net = pins[f"scan_out[{chain}]"]
-    result = (len(flops), inversions, latches, blocks)
+    result = (len(flops), inversions, latches, blocks, elements)
     traces[(module_name, chain)] = result
     own = [flop for flop in flops if "/" not in flop]
     if own and "first_stage" in own[-1]:
@@ -409,12 +417,89 @@ for module_name in sorted({name for name, _ in traces}):
         fail(f"{module_name}: {len(loose)} scan flops on no chain, first {', '.join(loose[:4])}")
 
 # Chain table and simulator arguments
-for chain, (length, inversions, latches, blocks) in enumerate(results):
+for chain, (length, inversions, latches, blocks, _) in enumerate(results):
     through = f", through {len(blocks)} blocks of {blocks[0][1]} flops" if blocks else ""
     print(f"scan_shift: chain {chain} on {CHAIN_CLOCKS[chain]}: {length} flops, {inversions} inversions, "
           f"{latches} lockup latches{through}", flush=True)
 (out / "plusargs.txt").write_text(" ".join(f"+length{chain}={length} +invert{chain}={inversions % 2}"
-                                           for chain, (length, inversions, _, _) in enumerate(results)) + "\n")
+                                           for chain, (length, inversions, _, _, _) in enumerate(results)) + "\n")
+
+
+# Lockup latches of the top's RTL
+# Chain k must leave partition i through scan_lockup_i/u_chain_k alone, a DLL
+# latch on the chain's own clock without inversion, and the top's own segment
+# may start only after scan_lockup_7/u_chain_k. The flow's own latches there
+# are named scan_lockup_own_<n>.
+def plain(name):
+    return name.lstrip("\\").replace(".", "/")
+
+
+def latch_problems(chain, name, master, root, inversions):
+    clock = CHAIN_CLOCKS[chain]
+    problems = []
+    if not re.match(r"DLLx", master):
+        problems.append(f"{plain(name)} is a {master}, not a DLL latch that is open while its clock is low")
+    if root != clock:
+        problems.append(f"{plain(name)} is clocked from {root}, not {clock}")
+    elif inversions % 2:
+        problems.append(f"{plain(name)} takes {clock} through an odd number of inverters ({inversions}), "
+                        f"so it is open while {clock} is high")
+    return problems
+
+
+def lockup_problems(chain, elements):
+    problems = []
+    position = 0
+
+    def describe(element):
+        kind, name, master = element[:3]
+        return {"block": f"partition {plain(name)}", "latch": f"latch {plain(name)} ({master})",
+                "scan": f"flop {plain(name)}"}[kind]
+
+    for partition in range(8):
+        wanted = f"u_partition_{partition}"
+        if position >= len(elements) or elements[position][0] != "block" or plain(elements[position][1]) != wanted:
+            found = describe(elements[position]) if position < len(elements) else "scan_out"
+            previous = describe(elements[position - 1]) if position else "scan_in"
+            return problems + [f"after {previous} the chain reaches {found}, not {wanted}"]
+        position += 1
+        wanted = f"scan_lockup_{partition}/u_chain_{chain}"
+        if position >= len(elements) or elements[position][0] != "latch":
+            found = describe(elements[position]) if position < len(elements) else "scan_out"
+            return problems + [f"after u_partition_{partition} the chain reaches {found} with no lockup latch"]
+        kind, name, master, root, inversions = elements[position]
+        if plain(name) != wanted:
+            return problems + [f"after u_partition_{partition} the chain passes latch {plain(name)} ({master}), "
+                               f"not the RTL's {wanted}"]
+        problems += latch_problems(chain, name, master, root, inversions)
+        position += 1
+    for kind, name, master, root, inversions in elements[position:]:
+        if kind == "block":
+            problems.append(f"the top's own segment reaches partition {plain(name)} after scan_lockup_7/u_chain_{chain}")
+        elif kind == "latch":
+            if not re.fullmatch(r"scan_lockup_own_\d+", plain(name)):
+                problems.append(f"the top's own segment passes latch {plain(name)} ({master}), "
+                                f"which is neither the RTL's nor a scan_lockup_own_<n>")
+            problems += latch_problems(chain, name, master, root, inversions)
+    return problems
+
+
+if level == "top":
+    failed = 0
+    for chain, (_, _, _, _, elements) in enumerate(results):
+        problems = lockup_problems(chain, elements)
+        own = [element for element in elements[16:] if element[0] == "scan"]
+        own_latches = [element for element in elements[16:] if element[0] == "latch"]
+        for problem in problems:
+            print(f"scan_shift: FAIL chain {chain} on {CHAIN_CLOCKS[chain]}: {problem}", flush=True)
+        if problems:
+            failed += 1
+            continue
+        print(f"scan_shift: chain {chain}: u_partition_0 to u_partition_7, each followed by scan_lockup_<i>/u_chain_{chain} "
+              f"on {CHAIN_CLOCKS[chain]}, then {len(own)} own flops and {len(own_latches)} own latches", flush=True)
+    if failed:
+        fail(f"{failed} of {CHAINS} chains do not pass the RTL's lockup latches as the top's RTL threads them")
+    print(f"scan_shift: the {8 * CHAINS} RTL lockup latches are in place", flush=True)
 
 # Cell models for the flavours in use
 sys.path.insert(0, "scripts")
