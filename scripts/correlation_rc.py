@@ -46,6 +46,47 @@ def read_csv(path, numeric):
     return header, rows
 
 
+def read_path_reports(path):
+    """Reads the path reports that scripts/correlation_rc.tcl writes, one JSON
+    document a path, and returns each path's delays in ps by (startpoint,
+    endpoint): the arrival, the launch (the arrival at the launching register's
+    clock pin, or at an input port, where the external delay and any reference
+    pin's clock latency end) and the data path between them."""
+    if not path.is_file():
+        raise Unreadable(f"missing {path}")
+    text = path.read_text()
+    decoder = json.JSONDecoder()
+    found = {}
+    position = 0
+    while True:
+        while position < len(text) and text[position].isspace():
+            position += 1
+        if position >= len(text):
+            break
+        try:
+            document, position = decoder.raw_decode(text, position)
+        except ValueError as error:
+            raise Unreadable(f"{path}: {error}")
+        for check in document.get("checks", []):
+            try:
+                arrival = check["data_arrival_time"] * 1e12
+                data = check["source_path"]
+                clock = check.get("source_clock_path") or []
+                launch = (clock[-1] if clock else data[0])["arrival"] * 1e12
+                key = (check["startpoint"], check["endpoint"])
+                slack = check["slack"] * 1e12
+            except (KeyError, IndexError, TypeError) as error:
+                raise Unreadable(f"{path}: a path report lacks {error}")
+            if not all(math.isfinite(value) for value in (arrival, launch, slack)):
+                raise Unreadable(f"{path}: a path from {key[0]} to {key[1]} has no finite time")
+            if key in found:
+                raise Unreadable(f"{path}: the path from {key[0]} to {key[1]} is reported twice")
+            found[key] = {"arrival": arrival, "launch": launch, "data": arrival - launch, "slack": slack}
+    if not found:
+        raise Unreadable(f"{path} holds no path")
+    return found
+
+
 def error_percent(estimate, reference):
     return (estimate - reference) / reference * 100.0
 
@@ -130,8 +171,10 @@ def main():
         if not layers or not vias:
             raise Unreadable("stack.csv names no routing or no cut layer")
         _, flow = read_csv(args.run / "flow_rc.csv", lambda key: key in ("ohm_per_um", "ff_per_um"))
-        _, nets = read_csv(args.run / "nets.csv", lambda key: key not in ("net", "type"))
+        _, nets = read_csv(args.run / "nets.csv", lambda key: key not in ("net", "type", "rule"))
         _, paths = read_csv(args.run / "paths.csv", lambda key: key not in ("endpoint", "startpoint"))
+        reports = {method: read_path_reports(args.run / f"paths_{method}.json")
+                   for method in ("extracted", "global_routing", "placement")}
     except (Unreadable, OSError) as error:
         say(f"FAIL {error}")
         return 2
@@ -182,7 +225,9 @@ def main():
         summary["layers"][f"wire_{name}"] = {"flow_ohm_per_um": used["ohm_per_um"], "routed_ohm_per_um": ohm,
                                             "flow_ff_per_um": used["ff_per_um"], "routed_ff_per_um": farad}
         tree = values.get(("cts", name))
-        if tree and (tree["ohm_per_um"], tree["ff_per_um"]) != (used["ohm_per_um"], used["ff_per_um"]):
+        if tree and name == "clock":
+            summary["layers"]["wire_clock_tree"] = {"flow_ohm_per_um": tree["ohm_per_um"], "routed_ohm_per_um": ohm,
+                                                   "flow_ff_per_um": tree["ff_per_um"], "routed_ff_per_um": farad}
             rows.append([f"wire {name}, tree", f"{tree['ohm_per_um']:.2f}", f"{ohm:.2f}",
                          signed(error_percent(tree["ohm_per_um"], ohm)), "", "", f"{tree['ff_per_um']:.4f}",
                          f"{farad:.4f}", signed(error_percent(tree["ff_per_um"], farad)), "", "", ""])
@@ -199,6 +244,7 @@ def main():
     groups = (("signal", lambda net: net["type"] == "signal"),
               ("clock", lambda net: net["type"] == "clock"),
               ("all", lambda net: True),
+              ("non-default rule", lambda net: net["rule"] != ""),
               ("on a port", lambda net: net["ports"] > 0))
     for name, keep in groups:
         chosen = [net for net in nets if keep(net)]
@@ -218,62 +264,93 @@ def main():
     print(table(rows, ["nets", "count", "extracted", "global route", "err %", "placement", "err %"]))
     print()
 
-    # Arrival at the worst setup endpoints
-    per_path = args.run / "path_errors.csv"
-    rows = []
-    summary["paths"] = {"count": len(paths)}
-    with open(per_path, "w", newline="") as stream:
+    # The 1,000 worst setup paths, each timed as the same path (startpoint to
+    # endpoint) on the extraction and on each estimate. A path's delay is its
+    # data path: from the launching register's clock pin, clock to output
+    # included, or from an input port after its external delay, to the
+    # endpoint. The launching clock network is shared by hundreds of paths and
+    # by their capture side, where its error cancels in the slack; it is
+    # reported apart, and so is the arrival (launch plus data path).
+    for method in ("global_routing", "placement"):
+        missing = [key for key in reports["extracted"] if key not in reports[method]]
+        if missing:
+            say(f"FAIL the -{method} estimate has no path from {missing[0][0]} to {missing[0][1]}")
+            return 2
+    listed = [(path["startpoint"], path["endpoint"]) for path in paths]
+    absent = [key for key in listed if key not in reports["extracted"]]
+    if absent:
+        say(f"FAIL no extracted report of the path from {absent[0][0]} to {absent[0][1]}")
+        return 2
+    figures = (("data", "data path"), ("launch", "launch clock"), ("arrival", "arrival"))
+    errors = {method: {figure: [] for figure, _ in figures} for method in ("global_routing", "placement")}
+    with open(args.run / "path_errors.csv", "w", newline="") as stream:
         writer = csv.writer(stream)
-        writer.writerow(["endpoint", "extracted_arrival_ps", "global_routing_arrival_ps", "global_routing_error_percent",
-                         "placement_arrival_ps", "placement_error_percent"])
-        errors = {method: [] for method in ("global_routing", "placement")}
-        for path in paths:
-            reference = path["extracted_arrival_ps"]
-            if reference <= 0:
-                say(f"FAIL {path['endpoint']} has an extracted arrival of {reference} ps")
+        header = ["startpoint", "endpoint"]
+        for figure, _ in figures:
+            header += [f"extracted_{figure}_ps"] + [f"{method}_{figure}_{kind}" for method in errors
+                                                     for kind in ("ps", "error_percent")]
+        writer.writerow(header)
+        for key in listed:
+            reference = reports["extracted"][key]
+            if reference["data"] <= 0 or reference["arrival"] <= 0:
+                say(f"FAIL the path from {key[0]} to {key[1]} has an extracted data path of {reference['data']:.1f} ps")
                 return 2
-            line = [path["endpoint"], f"{reference:.3f}"]
-            for method in errors:
-                errors[method].append(error_percent(path[f"{method}_arrival_ps"], reference))
-                line += [f"{path[method + '_arrival_ps']:.3f}", f"{errors[method][-1]:+.3f}"]
+            line = list(key)
+            for figure, _ in figures:
+                line.append(f"{reference[figure]:.3f}")
+                for method in errors:
+                    estimate = reports[method][key][figure]
+                    error = error_percent(estimate, reference[figure]) if reference[figure] > 0 else 0.0
+                    errors[method][figure].append(error)
+                    line += [f"{estimate:.3f}", f"{error:+.3f}"]
             writer.writerow(line)
-    extracted_sum = sum(path["extracted_arrival_ps"] for path in paths)
+    rows = []
+    summary["paths"] = {"count": len(listed), "limit_percent": args.limit}
     for method, label in (("global_routing", "global route"), ("placement", "placement")):
-        values_percent = np.array(errors[method])
-        worst = int(np.argmax(np.abs(values_percent)))
-        estimate_sum = sum(path[f"{method}_arrival_ps"] for path in paths)
-        wns = min(path[f"{method}_slack_ps"] for path in paths)
-        entry = {"mean_abs_percent": float(np.mean(np.abs(values_percent))), "mean_percent": float(np.mean(values_percent)),
-                 "worst_percent": float(values_percent[worst]), "worst_endpoint": paths[worst]["endpoint"],
-                 "sum_percent": error_percent(estimate_sum, extracted_sum), "wns_ps": wns}
-        summary["paths"][method] = entry
-        rows.append([label, f"{entry['mean_abs_percent']:.2f}", f"{entry['mean_percent']:+.2f}",
-                     f"{entry['worst_percent']:+.2f}", entry["worst_endpoint"], f"{entry['sum_percent']:+.2f}", f"{wns:.1f}"])
-    summary["paths"]["extracted_wns_ps"] = min(path["extracted_slack_ps"] for path in paths)
-    print(f"Data arrival at the {len(paths)} worst setup endpoints, {args.label}, error against the extraction "
-          f"(extracted WNS {summary['paths']['extracted_wns_ps']:.1f} ps)")
-    print(table(rows, ["estimate", "mean |err| %", "mean err %", "worst err %", "worst endpoint", "sum err %", "WNS ps"]))
+        summary["paths"][method] = {}
+        for figure, name in figures:
+            values_percent = np.array(errors[method][figure])
+            worst = int(np.argmax(np.abs(values_percent)))
+            reference_sum = sum(reports["extracted"][key][figure] for key in listed)
+            estimate_sum = sum(reports[method][key][figure] for key in listed)
+            entry = {"mean_abs_percent": float(np.mean(np.abs(values_percent))),
+                     "mean_percent": float(np.mean(values_percent)),
+                     "worst_percent": float(values_percent[worst]),
+                     "worst_endpoint": listed[worst][1], "worst_startpoint": listed[worst][0],
+                     "outside": int(np.sum(np.abs(values_percent) > args.limit)),
+                     "sum_percent": error_percent(estimate_sum, reference_sum)}
+            summary["paths"][method][figure] = entry
+            rows.append([label, name, f"{entry['mean_abs_percent']:.2f}", f"{entry['mean_percent']:+.2f}",
+                         f"{entry['worst_percent']:+.2f}", entry["worst_endpoint"], str(entry["outside"]),
+                         f"{entry['sum_percent']:+.2f}"])
+        summary["paths"][method]["wns_ps"] = min(reports[method][key]["slack"] for key in listed)
+    summary["paths"]["extracted_wns_ps"] = min(reports["extracted"][key]["slack"] for key in listed)
+    print(f"The {len(listed)} worst setup paths, {args.label}, each path's error against the extraction "
+          f"(extracted WNS {summary['paths']['extracted_wns_ps']:.1f} ps); held per path: the data path")
+    print(table(rows, ["estimate", "delay", "mean |err| %", "mean err %", "worst err %", "worst endpoint",
+                       f"outside {args.limit:g}%", "sum err %"]))
     print()
 
-    # Held figures
-    # The delay of the worst paths is held as their summed arrival and as the
-    # mean of each path's error. A single path's worst error is printed, not
-    # held: it falls on port nets, which no per-layer value corrects.
+    # Held figures: the total capacitance, and each path's data path delay
+    grt = summary["paths"]["global_routing"]
     held = [("total signal-net capacitance, global route estimate",
              summary["capacitance"]["signal"]["global_routing_error_percent"]),
-            (f"summed arrival over {len(paths)} paths, global route estimate",
-             summary["paths"]["global_routing"]["sum_percent"]),
-            (f"mean absolute arrival error over {len(paths)} paths, global route estimate",
-             summary["paths"]["global_routing"]["mean_abs_percent"])]
-    worst = summary["paths"]["global_routing"]
-    say(f"note worst single path error {worst['worst_percent']:+.2f}% at {worst['worst_endpoint']} (not held)")
+            ("total net capacitance, global route estimate",
+             summary["capacitance"]["all"]["global_routing_error_percent"]),
+            (f"worst data path of {len(listed)}, global route estimate ({grt['data']['worst_endpoint']}, "
+             f"{grt['data']['outside']} outside, mean |err| {grt['data']['mean_abs_percent']:.2f}%)",
+             grt["data"]["worst_percent"])]
+    say(f"note worst arrival, launch clock included: {grt['arrival']['worst_percent']:+.2f}% at "
+        f"{grt['arrival']['worst_endpoint']}, {grt['arrival']['outside']} outside (not held)")
+    say(f"note worst launch clock arrival: {grt['launch']['worst_percent']:+.2f}% at "
+        f"{grt['launch']['worst_endpoint']}, {grt['launch']['outside']} outside (not held)")
     passed = True
     summary["held"] = []
     for name, value in held:
         verdict = "PASS" if abs(value) <= args.limit else "FAIL"
         passed = passed and verdict == "PASS"
         summary["held"].append({"figure": name, "error_percent": value, "verdict": verdict})
-        say(f"{verdict} {name}: {value:+.2f}% (limit {args.limit:.0f}%)")
+        say(f"{verdict} {name}: {value:+.2f}% (limit {args.limit:g}%)")
     summary["verdict"] = "PASS" if passed else "FAIL"
     (args.run / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
 

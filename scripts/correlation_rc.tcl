@@ -62,23 +62,43 @@ if {[catch {write_spef $out/extracted.spef} message]} { fail "write_spef: $messa
 if {[catch {read_spef $out/extracted.spef} message]} { fail "read_spef: $message" }
 say "extracted parasitics in $out/extracted.spef"
 
-# Find the worst setup endpoints on the extracted parasitics
+# Find the worst setup endpoints on the extracted parasitics. Each path is
+# named by its startpoint and endpoint, and every estimate times that same
+# pair, so that a path's error compares one path with itself.
 set ends [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]
-set endpoint_pins {}
-set reference {}
+set pairs {}
+set seen {}
 foreach end $ends {
   if {[$end is_unconstrained]} continue
-  set pin [get_property $end endpoint]
-  set name [get_full_name $pin]
-  if {[dict exists $reference $name]} continue
-  dict set reference $name [list [get_full_name [get_property $end startpoint]] \
-                              [expr {[$end slack] * 1e12}] [expr {[$end data_arrival_time] * 1e12}]]
-  lappend endpoint_pins $pin
-  if {[llength $endpoint_pins] == $path_count} break
+  set name [get_full_name [get_property $end endpoint]]
+  if {[dict exists $seen $name]} continue
+  dict set seen $name [expr {[$end slack] * 1e12}]
+  lappend pairs [list [get_full_name [get_property $end startpoint]] $name]
+  if {[llength $pairs] == $path_count} break
 }
-if {[llength $endpoint_pins] < $path_count} { fail "only [llength $endpoint_pins] constrained setup endpoints found" }
+if {[llength $pairs] < $path_count} { fail "only [llength $pairs] constrained setup endpoints found" }
 unset ends
-say "[llength $endpoint_pins] worst setup endpoints, extracted WNS [format %.2f [lindex [dict get $reference [lindex [dict keys $reference] 0]] 1]] ps"
+say "[llength $pairs] worst setup endpoints, extracted WNS [format %.2f [dict get $seen [lindex $pairs 0 1]]] ps"
+
+# Time each path and write its report, with the launching clock path and the
+# data path point by point, as one JSON document a path
+proc path_object {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1} { return $pin }
+  set port [get_ports -quiet $name]
+  if {[llength $port] == 1} { return $port }
+  fail "no pin or port $name"
+}
+proc time_paths {pairs file} {
+  file delete $file
+  foreach pair $pairs {
+    lassign $pair start end
+    report_checks -from [path_object $start] -to [path_object $end] -path_delay max -format json >> $file
+  }
+  if {![file exists $file]} { fail "no path reports written to $file" }
+}
+time_paths $pairs $out/paths_extracted.json
+say "timed [llength $pairs] paths on the extraction"
 
 # Read each net's extracted R and C and its routed length per layer
 proc net_rows {} {
@@ -87,7 +107,9 @@ proc net_rows {} {
     set db_net [sta::sta_to_db_net $net]
     set type [$db_net getSigType]
     if {$type ni {SIGNAL CLOCK}} continue
-    lappend rows [list [get_full_name $net] [string tolower $type] $net $db_net [llength [$db_net getBTerms]]]
+    set rule [$db_net getNonDefaultRule]
+    set rule_name [expr {$rule eq "NULL" ? "" : [$rule getName]}]
+    lappend rows [list [get_full_name $net] [string tolower $type] $net $db_net [llength [$db_net getBTerms]] $rule_name]
   }
   return $rows
 }
@@ -97,7 +119,7 @@ set rows [net_rows]
 set extracted {}
 set missed {}
 foreach row $rows {
-  lassign $row name type net db_net ports
+  lassign $row name type net db_net ports rule
   set wire [$db_net getWire]
   if {$wire eq "NULL"} {
     set routed {}
@@ -107,7 +129,7 @@ foreach row $rows {
   set guides [grt::route_layer_lengths $db_net]
   set ff [wire_cap_ff $net]
   if {[llength $routed] && [tcl::mathop::+ {*}$routed] > 0 && $ff <= 0} { lappend missed $name }
-  dict set extracted $name [list $type $ports [rsz::sum_parasitic_network_resist $net] $ff $routed $guides]
+  dict set extracted $name [list $type $ports $rule [rsz::sum_parasitic_network_resist $net] $ff $routed $guides]
 }
 if {[llength $missed]} { fail "[llength $missed] routed nets have no extracted capacitance, such as [lindex $missed 0]" }
 say "[dict size $extracted] signal and clock nets read"
@@ -135,34 +157,18 @@ foreach file $::env(PCC_CORRELATION_RC) {
 }
 record_values $values placement
 
-# Apply the clock tree stage's own wire setting on top, for the record only
-if {$tree_rc ne ""} {
-  foreach command [split $tree_rc ";"] {
-    if {[string trim $command] eq ""} continue
-    if {[catch {eval $command} message]} { fail "$command: $message" }
-  }
-  record_values $values cts
-  foreach file $::env(PCC_CORRELATION_RC) { source $file }
+# Apply the clock tree stage's own wire setting on top, for the record only.
+# The stage's values are recorded even when it sets none of its own.
+foreach command [split $tree_rc ";"] {
+  if {[string trim $command] eq ""} continue
+  if {[catch {eval $command} message]} { fail "$command: $message" }
 }
+record_values $values cts
+foreach file $::env(PCC_CORRELATION_RC) { source $file }
 close $values
 
-# Estimate each way and time the same endpoints
-proc estimated_arrivals {endpoint_pins} {
-  set found {}
-  set ends [find_timing_paths -to $endpoint_pins -path_delay max -group_path_count [expr {[llength $endpoint_pins] * 4}] \
-              -endpoint_path_count 1]
-  foreach end $ends {
-    if {[$end is_unconstrained]} continue
-    set name [get_full_name [get_property $end endpoint]]
-    set slack [expr {[$end slack] * 1e12}]
-    if {[dict exists $found $name] && [lindex [dict get $found $name] 0] <= $slack} continue
-    dict set found $name [list $slack [expr {[$end data_arrival_time] * 1e12}]]
-  }
-  return $found
-}
-
+# Estimate each way and time the same paths
 set estimates {}
-set timing {}
 foreach method {global_routing placement} {
   say "estimating parasitics -$method"
   if {[catch {estimate_parasitics -$method} message]} { fail "estimate_parasitics -$method: $message" }
@@ -172,22 +178,20 @@ foreach method {global_routing placement} {
     dict set caps $name [wire_cap_ff $net]
   }
   dict set estimates $method $caps
-  dict set timing $method [estimated_arrivals $endpoint_pins]
-  if {[dict size [dict get $timing $method]] != [llength $endpoint_pins]} {
-    fail "-$method timed [dict size [dict get $timing $method]] of [llength $endpoint_pins] endpoints"
-  }
+  time_paths $pairs $out/paths_$method.json
+  say "timed [llength $pairs] paths on the -$method estimate"
 }
 
 # Write the nets
 set stream [open $out/nets.csv w]
-set header "net,type,ports,extracted_ohm,extracted_ff,global_routing_ff,placement_ff"
+set header "net,type,ports,rule,extracted_ohm,extracted_ff,global_routing_ff,placement_ff"
 foreach layer $routing_layers { append header ",routed_[$layer getName]_um" }
 foreach layer $cut_layers { append header ",vias_[$layer getName]" }
 foreach layer $routing_layers { append header ",guide_[$layer getName]_um" }
 puts $stream $header
 foreach name [dict keys $extracted] {
-  lassign [dict get $extracted $name] type ports ohm ff routed guides
-  set line [list $name $type $ports [format %.4f $ohm] [format %.5f $ff] \
+  lassign [dict get $extracted $name] type ports rule ohm ff routed guides
+  set line [list $name $type $ports $rule [format %.4f $ohm] [format %.5f $ff] \
               [format %.5f [dict get $estimates global_routing $name]] [format %.5f [dict get $estimates placement $name]]]
   foreach layer $routing_layers {
     set length 0
@@ -206,22 +210,14 @@ foreach name [dict keys $extracted] {
 }
 close $stream
 
-# Write the paths
+# Write the paths: the pair each report was asked for, in order of slack
 set stream [open $out/paths.csv w]
-set header "endpoint,startpoint"
-foreach method {extracted global_routing placement} {
-  append header ",${method}_slack_ps,${method}_arrival_ps"
-}
-puts $stream $header
-foreach name [dict keys $reference] {
-  lassign [dict get $reference $name] start slack arrival
-  set line [list $name $start [format %.3f $slack] [format %.3f $arrival]]
-  foreach method {global_routing placement} {
-    foreach value [dict get $timing $method $name] { lappend line [format %.3f $value] }
-  }
-  puts $stream [join $line ,]
+puts $stream "startpoint,endpoint,extracted_slack_ps"
+foreach pair $pairs {
+  lassign $pair start end
+  puts $stream [join [list $start $end [format %.3f [dict get $seen $end]]] ,]
 }
 close $stream
 
-say "wrote $out/nets.csv, $out/paths.csv and $out/flow_rc.csv"
+say "wrote $out/nets.csv, $out/paths.csv, $out/flow_rc.csv and the path reports paths_*.json"
 say "done"
