@@ -40,7 +40,7 @@ PCC_ORFS_partition = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME
 PCC_RESULTS_partition = $(PCC_BUILD)/results/asap7/pcc_partition/base
 
 # stage inputs
-PCC_COMMON_INPUTS = $(PCC_ROOT)/flow/common.mk $(PCC_ROOT)/flow/set_rc.tcl $(PCC_ROOT)/flow/layer_rc.tcl
+PCC_COMMON_INPUTS = $(PCC_ROOT)/flow/common.mk $(PCC_ROOT)/flow/set_rc.tcl $(PCC_ROOT)/flow/layer_rc.tcl $(PCC_ROOT)/flow/net_rc.tcl
 PCC_RTL_partition = $(shell $(MAKE) --no-print-directory -s -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PCC_CONFIG_partition) print-VERILOG_FILES 2>/dev/null | sed -n 's/^VERILOG_FILES: //p')
 PCC_SYNTH_INPUTS_partition = $(PCC_COMMON_INPUTS) $(PCC_CONFIG_partition) $(PCC_ROOT)/flow/partition/synth.mk $(PCC_TECH_partition) \

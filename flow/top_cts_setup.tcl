@@ -1,8 +1,11 @@
 # Top clock tree set-up
 
-# Estimate clock wires on M5, where the tree is routed, rather than on the
-# platform's average layer.
-set_wire_rc -clock -layer M5
+# The tree builder and this stage's repair estimate clock wires with the
+# set_wire_rc -clock values of flow/layer_rc.tcl, fitted to the kit's
+# extraction of the routed partition's clock nets, root nets with their
+# non-default rule included. The M5 values that this stage used before read
+# the clock nets' capacitance 17% high and their resistance 13% low: the
+# routed clock wire runs on M2 to M6, and the roots at double spacing.
 
 # The partitions' clock pins and the lockup latches between partitions get
 # their own delivery after the tree (flow/top_clock_spine.tcl): take them off

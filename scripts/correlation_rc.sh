@@ -67,16 +67,18 @@ results=$root/build/flow/results/asap7/pcc_$level/base
 odb=${odb:-$results/6_final.odb}
 sdc=${sdc:-$results/6_final.sdc}
 # The flow's LAYER_PARASITICS_FILE, flow/set_rc.tcl, sources the platform's
-# values and then flow/layer_rc.tcl.
+# values, then flow/layer_rc.tcl and then flow/net_rc.tcl, which scales the
+# nets that the per-layer values do not describe after each estimate.
 grep -q 'layer_rc.tcl' "$root/flow/set_rc.tcl" || fail "flow/set_rc.tcl no longer sources flow/layer_rc.tcl"
-rc_files=${rc_files:-"$platform_rc $root/flow/layer_rc.tcl"}
+grep -q 'net_rc.tcl' "$root/flow/set_rc.tcl" || fail "flow/set_rc.tcl no longer sources flow/net_rc.tcl"
+rc_files=${rc_files:-"$platform_rc $root/flow/layer_rc.tcl $root/flow/net_rc.tcl"}
 signoff=${signoff:-$root/build/signoff/pcc_$level}
 out=${out:-build/checks_own/correlation/rc}
 if [ "$odb" = "$results/6_final.odb" ]; then
     running=$(ls "$root/build/flow/logs/asap7/pcc_$level/base/"*.tmp.log 2> /dev/null | head -n 1) || true
     [ -z "$running" ] || fail "a flow stage of pcc_$level is running ($(basename "$running")), so $odb is not final"
 fi
-for file in "$odb" "$sdc" "$rules" $rc_files $libs scripts/correlation_rc.tcl scripts/correlation_rc.py; do
+for file in "$odb" "$sdc" "$rules" $rc_files $libs scripts/correlation_rc.tcl scripts/correlation_rc.py flow/net_rc.tcl; do
     [ -f "$file" ] || fail "missing file $file"
 done
 mkdir -p "$out"
@@ -86,7 +88,7 @@ say "RC under test: $rc_files"
 
 # List the flow's own RC settings
 say "RC settings in flow/:"
-grep -n -E '^\s*set_(wire|layer)_rc' "$root"/flow/*.tcl | sed 's/^/    /' || say "    none"
+grep -n -E '^\s*(set_(wire|layer)_rc|set pcc_net_rc_factor)' "$root"/flow/*.tcl | sed 's/^/    /' || say "    none"
 tree_rc=""
 if [ -n "$tree_hook" ] && [ -f "$tree_hook" ]; then
     tree_rc=$(grep -E '^\s*set_wire_rc' "$tree_hook" | paste -sd ';' -) || true
@@ -146,7 +148,7 @@ fi
 [ -f "$out/corrected_rc.tcl" ] || fail "no fitted values were written"
 
 # Try the fitted values
-run_session fitted "$platform_rc $out/corrected_rc.tcl"
+run_session fitted "$platform_rc $out/corrected_rc.tcl $root/flow/net_rc.tcl"
 fitted=0
 "$python" scripts/correlation_rc.py "$out/fitted" --label "fitted values" --limit "$limit" \
     | tee "$out/fitted.txt" || fitted=${PIPESTATUS[0]}

@@ -148,9 +148,16 @@ proc record_values {stream stage} {
     [expr {[est::wire_signal_resistance $scene] * 1e-6}] [expr {[est::wire_signal_capacitance $scene] * 1e9}]]
   puts $stream [format "%s,clock,%.6g,%.6g" $stage \
     [expr {[est::wire_clk_resistance $scene] * 1e-6}] [expr {[est::wire_clk_capacitance $scene] * 1e9}]]
+  # The capacitance factors of flow/net_rc.tcl, a net kind a row
+  foreach kind {non_default port clock} {
+    if {[info exists ::pcc_net_rc_factor($kind)]} {
+      puts $stream [format "%s,factor_%s,1,%.6g" $stage $kind $::pcc_net_rc_factor($kind)]
+    }
+  }
 }
 
 # Read the RC files under test
+array unset ::pcc_net_rc_factor
 foreach file $::env(PCC_CORRELATION_RC) {
   say "sourcing $file"
   if {[catch {source $file} message]} { fail "source $file: $message" }
