@@ -15,6 +15,6 @@ set_wire_rc -signal -resistance 2.15490E-02 -capacitance 1.60214E-01
 set_wire_rc -clock -resistance 2.17165E-02 -capacitance 1.38445E-01
 # Capacitance factors of the kinds of net that flow/net_rc.tcl scales, against
 # the per-layer values above
-set pcc_net_rc_factor(non_default) 0.7322
-set pcc_net_rc_factor(port) 0.7590
-set pcc_net_rc_factor(clock) 0.8881
+set ::pcc_net_rc_factor(non_default) 0.7322
+set ::pcc_net_rc_factor(port) 0.7590
+set ::pcc_net_rc_factor(clock) 0.8881

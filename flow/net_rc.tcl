@@ -18,7 +18,8 @@
 #                pins.
 # flow/layer_rc.tcl gives each kind a factor on the per-layer capacitance,
 # fitted by make correlation-rc to the kit's extraction of that kind of net,
-# in pcc_net_rc_factor(kind). Resistance is left as the layers give it: the
+# in the global array pcc_net_rc_factor(kind) (global, since the flow sources
+# these files inside a procedure). Resistance is left as the layers give it: the
 # kinds differ in their neighbours, not in their width.
 #
 # After each estimate this file scales the estimated wire capacitance of those
@@ -81,7 +82,10 @@ proc pcc_net_rc_scale {net factor} {
 }
 
 proc pcc_net_rc_apply {method} {
-  if {![array exists ::pcc_net_rc_factor]} { return }
+  if {![array exists ::pcc_net_rc_factor]} {
+    puts "net_rc: -$method estimate, no factors set, per-layer values alone"
+    return
+  }
   set chosen {}
   set counts {}
   foreach net [get_nets -quiet *] {

@@ -428,7 +428,7 @@ def main():
         lines.append("# Capacitance factors of the kinds of net that flow/net_rc.tcl scales, against")
         lines.append("# the per-layer values above")
         for kind, factor in factors.items():
-            lines.append(f"set pcc_net_rc_factor({kind}) {factor:.4f}")
+            lines.append(f"set ::pcc_net_rc_factor({kind}) {factor:.4f}")
         args.write_corrected.parent.mkdir(parents=True, exist_ok=True)
         args.write_corrected.write_text("\n".join(lines) + "\n")
         say(f"wrote the fitted values to {args.write_corrected}")

@@ -88,7 +88,7 @@ say "RC under test: $rc_files"
 
 # List the flow's own RC settings
 say "RC settings in flow/:"
-grep -n -E '^\s*(set_(wire|layer)_rc|set pcc_net_rc_factor)' "$root"/flow/*.tcl | sed 's/^/    /' || say "    none"
+grep -n -E '^\s*(set_(wire|layer)_rc|set (::)?pcc_net_rc_factor)' "$root"/flow/*.tcl | sed 's/^/    /' || say "    none"
 tree_rc=""
 if [ -n "$tree_hook" ] && [ -f "$tree_hook" ]; then
     tree_rc=$(grep -E '^\s*set_wire_rc' "$tree_hook" | paste -sd ';' -) || true
