@@ -36,7 +36,7 @@ PCC_RESULTS_top = $(PCC_BUILD)/results/asap7/pcc_top/$(PCC_TOP_VARIANT)
 # stage inputs
 PCC_RTL_top = $(shell $(MAKE) --no-print-directory -s -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PCC_CONFIG_top) print-VERILOG_FILES 2>/dev/null | sed -n 's/^VERILOG_FILES: //p')
-PCC_SYNTH_INPUTS_top = $(PCC_COMMON_INPUTS) $(PCC_CONFIG_top) $(PCC_ROOT)/flow/top/synth.mk $(PCC_TECH_top) \
+PCC_SYNTH_INPUTS_top = $(PCC_COMMON_INPUTS) $(PCC_ROOT)/flow/layer_rc_top.tcl $(PCC_CONFIG_top) $(PCC_ROOT)/flow/top/synth.mk $(PCC_TECH_top) \
 	$(PCC_ROOT)/constraints/pcc_top_func.sdc $(PCC_RTL_top) $(PCC_VIEWS_top) $(PCC_ROOT)/flow/top_partition_lef.tcl
 PCC_FLOORPLAN_INPUTS_top = $(PCC_ROOT)/flow/top/floorplan.mk $(PCC_ROOT)/flow/top_partitions.tcl \
 	$(PCC_ROOT)/flow/scan_swap.tcl $(PCC_ROOT)/flow/top_pins.tcl $(PCC_ROOT)/flow/top_rows.tcl \

@@ -69,9 +69,12 @@ sdc=${sdc:-$results/6_final.sdc}
 # The flow's LAYER_PARASITICS_FILE, flow/set_rc.tcl, sources the platform's
 # values, then flow/layer_rc.tcl and then flow/net_rc.tcl, which scales the
 # nets that the per-layer values do not describe after each estimate.
-grep -q 'layer_rc.tcl' "$root/flow/set_rc.tcl" || fail "flow/set_rc.tcl no longer sources flow/layer_rc.tcl"
+# The top has values of its own, in flow/layer_rc_top.tcl.
+layer_rc=layer_rc.tcl
+[ "$level" = partition ] || layer_rc=layer_rc_top.tcl
+grep -q "$layer_rc" "$root/flow/set_rc.tcl" || fail "flow/set_rc.tcl no longer sources flow/$layer_rc"
 grep -q 'net_rc.tcl' "$root/flow/set_rc.tcl" || fail "flow/set_rc.tcl no longer sources flow/net_rc.tcl"
-rc_files=${rc_files:-"$platform_rc $root/flow/layer_rc.tcl $root/flow/net_rc.tcl"}
+rc_files=${rc_files:-"$platform_rc $root/flow/$layer_rc $root/flow/net_rc.tcl"}
 signoff=${signoff:-$root/build/signoff/pcc_$level}
 out=${out:-build/checks_own/correlation/rc}
 if [ "$odb" = "$results/6_final.odb" ]; then
