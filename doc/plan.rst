@@ -484,10 +484,44 @@ the kit's extraction of the routed partition (``flow/layer_rc.tcl``,
 written by ``make correlation-rc``). The platform's own values read total
 net capacitance 20% high at global route, because the M2 guides are 74%
 longer than the wire finally drawn there. The fitted values are per um of
-guide on M2 to M6 and per um of wire for unrouted nets, and they hold total
-signal-net capacitance, the summed arrival at the 1,000 worst setup
-endpoints and the mean error per path within 5%. A single path can still
-be off by about 12%, on a port net, which no per-layer value corrects.
+guide on M2 to M6 and per um of wire for unrouted nets, fitted to the
+signal nets off the ports. Three kinds of net have fewer neighbours than
+those, and ``flow/net_rc.tcl`` scales their estimated wire capacitance
+after every estimate by a factor fitted to the extraction of that kind:
+nets with a non-default rule (the tree builder's double-spacing roots and
+the top's clock delivery; the kit's rules hold one width a layer, so only
+the spacing shows), nets on a port (they run alone between the last logic
+and the evenly spread pins) and the other clock nets. The clock tree stage
+estimates clock wires with the clock values of ``flow/layer_rc.tcl``,
+fitted to the extraction of the clock nets, rather than with M5's. The top
+takes values of its own (``flow/layer_rc_top.tcl``, fitted to a routed
+top): its logic stands in a strip of mostly taps and end caps, where wires
+have fewer neighbours, and the partition's values read its total net
+capacitance 17% high.
+
+Correlation record 1 holds the total net capacitance and each of the 1,000
+worst setup paths within 5% of the kit's extraction at global route. The
+delay compared per path is the data path: from the launching register's
+clock pin, its clock-to-output included, or from an input port after its
+external delay, to the endpoint; each path is timed as the same startpoint
+and endpoint on the extraction and on the estimate. The arrival, which adds
+the launching clock network, is not the path's delay for this purpose:
+
+- The launching clock network is shared by hundreds of paths and reaches
+  their capturing registers through the same tree, so its error mostly
+  cancels in the slack; counted in each arrival it would weigh one tree's
+  error hundreds of times and still not measure the skew, which is what
+  moves the slack. It is reported apart, per path (the launch clock
+  arrival), and in the clock nets' capacitance.
+- An input path's arrival holds its external delay (430 or 700 ps) and the
+  reference register's clock latency, which no wire value changes; they
+  dilute the data path's error up to eight times (``word[55]``: 92 ps of
+  data path in an arrival of 778 ps).
+
+The check still prints the arrival per path, and the placement estimate,
+for comparison. The total capacitance holds at both levels; about 300
+paths of the partition and 80 of the top stay outside 5%, set by where one
+net is drawn (``signoff/pending``, ``runs/correlation.rst``).
 
 Each stage carries a setup margin, in ``flow/margins.mk``: the stage's WNS
 less its margin is the flow's estimate of the sign-off WNS, and repair
