@@ -150,6 +150,16 @@ tool's lines, the diagnosis and the fix.
      - 0
      - 20,740
      - 53.7%
+   * - partition-trial-1
+     - partition, the wire values of branch ``correlation`` (trial, 4 threads)
+     - hand-off views, not signed off
+     - +137.5 (+143.7 at global route)
+     - 0
+     - +6.7 (+20.1 at global route)
+     - 0
+     - 0
+     - 20,837
+     - 53.7%
    * - top-route-1
      - top, stitched chains, partitions on track (trial)
      - detailed route

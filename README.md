@@ -42,7 +42,7 @@ names the run that made it.
 | Hold at FF, top | 8 ps uncertainty | +9.9 ps at sign-off, every mode and corner | top-route-9, release-3 |
 | Flat timing across the hierarchy | every mode and corner met | setup +23.3 ps at SS, hold +9.9 ps at FF, +12.0 ps inside a partition copy | `make flat-timing`, top-route-9 |
 | Static IR drop, top | 1.9% of the 2.5% | not measured by sign-off (the check stops, see `signoff/pending`); the flow's own analysis, which stands in, reads 0.17% (VDD) and 0.18% (VSS) with every net at 20% activity | top-route-9 |
-| Correlation record 1 | wire values within 5% of the extraction | +3.3% total capacitance, +1.0% summed arrival, 2.3% mean path error | `runs/correlation.rst` |
+| Correlation record 1 | total net capacitance and each of the 1,000 worst setup paths (data path) within 5% of the extraction | +2.1% total capacitance; 306 paths outside 5%, worst -26.3%, mean 4.2% (partition-route-4); top -0.0% and 82 outside (top-route-9), see `signoff/pending` | `runs/correlation.rst` |
 | Correlation record 2 | each stage within 25 ps of sign-off | partition: -3.6, -1.2 and +1.1 ps (partition-route-4); top: +9.8, -12.4 and -3.2 ps (top-route-9) | `runs/correlation.rst` |
 | Partition utilization | 52% at the start | 52.1% | `make level-targets`, partition-route-4 |
 | Partition outline | about 3:1 | 2.45:1 (211.3 x 86.4 um), see the specification's Floorplan | partition-route-4 |
