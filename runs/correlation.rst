@@ -80,7 +80,8 @@ Causes found
   clock nets, 35% high at global route; the top's 68 such nets 60% high
   (top-route-9).
 - The 242 nets on a port: their guides run 4,658 um against 4,501 um
-  drawn, layer by layer within a few um, so the guides are not the cause.
+  drawn, within 2% on M3 to M6 (M2: 259 um of guide, 163 um drawn, at the
+  pins), so the guides are not the cause.
   The drawn wire reads 0.124 fF/um against 0.164 for the signal nets off
   the ports, because these nets run alone: within 0.5 um of a port net
   lies 0.32 um of other wire on its layer per 0.5 um, 1.40 um beside the
