@@ -5,19 +5,19 @@
 # against the mean of the top's own registers than the clock tree step's
 # estimate did, in ps at SS. flow/top_cts_repair.tcl balances to the
 # estimate plus this offset.
-set ::pcc_clock_offset(clk_core,u_partition_0) 16.6
-set ::pcc_clock_offset(clk_core,u_partition_1) 17.9
-set ::pcc_clock_offset(clk_core,u_partition_2) 18.7
-set ::pcc_clock_offset(clk_core,u_partition_3) 17.8
-set ::pcc_clock_offset(clk_core,u_partition_4) 21.3
-set ::pcc_clock_offset(clk_core,u_partition_5) 22.6
-set ::pcc_clock_offset(clk_core,u_partition_6) 19.8
-set ::pcc_clock_offset(clk_core,u_partition_7) 18.7
-set ::pcc_clock_offset(clk_ring,u_partition_0) -22.4
-set ::pcc_clock_offset(clk_ring,u_partition_1) -21.3
-set ::pcc_clock_offset(clk_ring,u_partition_2) -20.8
-set ::pcc_clock_offset(clk_ring,u_partition_3) -21.9
-set ::pcc_clock_offset(clk_ring,u_partition_4) -17.5
-set ::pcc_clock_offset(clk_ring,u_partition_5) -16.7
-set ::pcc_clock_offset(clk_ring,u_partition_6) -19.8
-set ::pcc_clock_offset(clk_ring,u_partition_7) -21.0
+set ::pcc_clock_offset(clk_core,u_partition_0) 10.9
+set ::pcc_clock_offset(clk_core,u_partition_1) 12.1
+set ::pcc_clock_offset(clk_core,u_partition_2) 12.7
+set ::pcc_clock_offset(clk_core,u_partition_3) 11.8
+set ::pcc_clock_offset(clk_core,u_partition_4) 15.3
+set ::pcc_clock_offset(clk_core,u_partition_5) 16.6
+set ::pcc_clock_offset(clk_core,u_partition_6) 13.8
+set ::pcc_clock_offset(clk_core,u_partition_7) 12.6
+set ::pcc_clock_offset(clk_ring,u_partition_0) -12.3
+set ::pcc_clock_offset(clk_ring,u_partition_1) -11.3
+set ::pcc_clock_offset(clk_ring,u_partition_2) -10.9
+set ::pcc_clock_offset(clk_ring,u_partition_3) -12.0
+set ::pcc_clock_offset(clk_ring,u_partition_4) -7.6
+set ::pcc_clock_offset(clk_ring,u_partition_5) -6.9
+set ::pcc_clock_offset(clk_ring,u_partition_6) -9.9
+set ::pcc_clock_offset(clk_ring,u_partition_7) -11.0

@@ -19,12 +19,12 @@ set stage $::env(PCC_OFFSET_STAGE)
 set root $::env(PCC_ROOT)
 if {$stage eq "cts"} {
   load_design 4_cts.odb 4_cts.sdc
-  # The clock tree step estimates clock wires on M5 (flow/top_cts_setup.tcl).
+  # The clock tree step estimates with the flow's own wire values, which
+  # load_design reads, and no clock layer of its own.
   set setup [open $root/flow/top_cts_setup.tcl]
   set text [read $setup]
   close $setup
-  if {![string match "*\nset_wire_rc -clock -layer M5\n*" $text]} { error "clock offsets: flow/top_cts_setup.tcl no longer sets the clock wires on M5; match it here" }
-  set_wire_rc -clock -layer M5
+  if {[regexp -line {^\s*set_wire_rc} $text]} { error "clock offsets: flow/top_cts_setup.tcl sets wire values of its own; match them here" }
   estimate_parasitics -placement
 } elseif {$stage eq "routed"} {
   load_design 5_3_fillcell.odb 5_route.sdc
