@@ -6,7 +6,8 @@ through it: area and pin counts against the floorplan, timing budgets across
 the boundaries and corners, clock and power plans, and the design's own
 hazards. Each row gives the failing case as found, its severity, the fix now
 in the specification, and the test or run that covers it. Rows R1 to R10 come
-from the first review and S1 to S5 from a second one.
+from the first review and S1 to S5 from a second one. Rows T1 to T6 come from
+the sign-off runs of both levels and their own checks.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +148,63 @@ from the first review and S1 to S5 from a second one.
      - After a time-out the master answers every request with an error until
        the late frame has come back and been discarded, or the ring is reset.
      - Top bench run ``ring`` (stopped ``clk_core``).
+   * - T1
+     - The top's RTL threads each scan chain straight from one partition's
+       ``scan_out`` to the next one's ``scan_in``, while the layout puts a
+       lockup latch between them, so the sign-off command's equivalence
+       check finds 56 partition inputs different and its RTL check leaves 64
+       CRC registers undecided.
+     - medium
+     - The 64 lockup latches after the partitions are in the top's RTL
+       (``pcc_scan_lockup``), the RTL ends each chain on ``scan_out``, and the
+       stitching finds and places them and inserts the top's own segment.
+     - ``equiv`` and ``rtl`` pass on the placed top of run trial-10;
+       ``make scan-path-rtl`` (the latches on the RTL, seen failing on 12
+       broken copies); ``make scan-shift`` at the top checks the chains pass
+       the RTL's latches.
+   * - T2
+     - Each partition's 59.33 mW enters the top's grid where its M6 supply
+       straps meet the M7 straps above them, and spreads through 1.6 um M8
+       and M9 straps to bumps up to 21 um away: 3.95% (VDD) and 6.17% (VSS)
+       of static drop against the top's share of 1.9%.
+     - high
+     - See ``signoff/pending`` for the grid change and its figures.
+     - Sign-off ``ir`` with the bump feed points.
+   * - T3
+     - The clock tree is built with offsets so that the partitions meet the
+       top's registers on the routed extraction, but the hold repairs after
+       the tree and after global route time against estimates that put the
+       partitions 85 and 110 ps early, and add 3,606 hold buffers on
+       partition outputs that the routed clocks do not need. The offsets,
+       measured on the final database, also held the ECO's own correction.
+     - medium
+     - Hold through the partitions' outputs is repaired by the ECO alone,
+       against the extraction; the offsets are measured before the ECO; the
+       ECO times the hit inputs to their port budget.
+     - Run trial-11: 1,501 hold buffers after the tree and 222 at global
+       route, against 3,095 and 2,577 in run trial-10.
+   * - T4
+     - The pre-route wire values describe a default-width signal net among
+       neighbours, so nets with a non-default rule, nets on a port and clock
+       nets read 14 to 60% high, and single paths up to 27.8% off.
+     - low
+     - Factors for those kinds of net (``flow/net_rc.tcl``), refitted layer
+       values and values of the top's own; the clock tree stage keeps the
+       fitted clock values. The paths that stay outside 5% are listed in
+       ``signoff/pending``.
+     - ``make correlation-rc`` per path, fitted on partition-route-4 and
+       tested on a partition trial and on top-route-9.
+   * - T5
+     - A release run's sign-off compares its figures with those recorded
+       from an earlier run and fails ``record``.
+     - low
+     - ``make signoff`` records the figures of the databases that it signs.
+     - The release run's ``record`` step.
+   * - T6
+     - The specification describes four behaviours differently from the RTL
+       (the first nibble after a core reset, busy answers during the sweeps,
+       a late ``ttc_oc0``, the histogram read cycle).
+     - low
+     - The specification follows the RTL, whose benches match the model.
+     - The interface document's check against the RTL, with directed
+       simulation of the register map and the ring answers.
