@@ -26,7 +26,7 @@ proc slow_arrival {pin clock} {
 }
 
 # Return the top's own register clock pins of a clock as a list of
-# {iterm driver_inst slow_ps}. The lockup latches that the partitions'
+# {iterm driver_inst slow_ps sta_pin}. The lockup latches that the partitions'
 # delivery clocks are left out, as the partitions are.
 proc pcc_own_registers {clock} {
   lassign [::clock_arrival::measure $clock] name pins means
@@ -38,7 +38,7 @@ proc pcc_own_registers {clock} {
     if {$driver eq "NULL"} { error "top clock balance: [get_full_name $pin] has no driver" }
     set inst [$driver getInst]
     if {[string match clkspine_* [$inst getName]]} continue
-    lappend found [list $iterm $inst [expr {[dict get $corners slow] * 1e12}]]
+    lappend found [list $iterm $inst [expr {[dict get $corners slow] * 1e12}] $pin]
   }
   if {![llength $found]} { error "top clock balance: $clock reaches none of the top's registers" }
   return $found
@@ -85,6 +85,45 @@ proc pcc_best_delay {net load_pins location name evaluate error} {
   insert_buffer -buffer_cell $best_cell -net [get_nets $net] -load_pins [get_pins $load_pins] -location $location -buffer_name $name
   pcc_refresh
   return [list [uplevel #0 $evaluate] $best_cell]
+}
+
+# Give the registers that the tree builder hung on a net that also drives
+# clock buffers or gates a buffer of their own, placed among them. The leaf
+# balance delays a leaf at its driver's input, which on such a net delays
+# the whole subtree as well: in run top-route-11 a register on a level-3
+# net took three balance buffers in front of that net, and 57 port registers
+# below it then arrived up to 87 ps after the mean. The register's long wire
+# from the upper level also read 187 ps of clock slew at TT.
+proc pcc_leaf_split {clock} {
+  set tag $::pcc_balance(tag)
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set groups [dict create]
+  foreach record [pcc_own_registers $clock] {
+    lassign $record iterm driver time pin
+    dict lappend groups [[$iterm getNet] getName] [list $iterm $pin]
+  }
+  set split 0
+  dict for {name members} $groups {
+    set net [[ord::get_db_block] findNet $name]
+    set registers [lmap member $members {lindex $member 0}]
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || $iterm in $registers} continue
+      set load [$iterm getInst]
+      if {![regexp {^(BUF|INV)} [[$load getMaster] getName]]} continue
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} { incr buffers }
+      }
+    }
+    if {!$buffers} continue
+    set xs [lmap iterm $registers {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $registers {lindex [[$iterm getInst] getLocation] 1}]
+    set location [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs] * $dbu)}] [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys] * $dbu)}]]
+    insert_buffer -buffer_cell $::pcc_balance(delay_cell) -net [get_nets $name] \
+      -load_pins [lmap member $members {lindex $member 1}] -location $location -buffer_name clkbuf_split_${tag}_$name
+    incr split
+  }
+  puts "top clock balance: $clock registers split off $split nets that also drive clock buffers"
 }
 
 # Delay the early leaves of the top's own tree until each meets the latest

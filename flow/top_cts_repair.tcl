@@ -13,6 +13,9 @@ source [file join [file dirname [info script]] top_clock_balance.tcl]
 set ::pcc_balance(refresh) {estimate_parasitics -placement}
 set ::pcc_balance(tag) cts
 pcc_spine_build
+foreach clock {clk_core clk_ring} {
+  pcc_leaf_split $clock
+}
 pcc_leaf_balance clk_core
 foreach clock {clk_core clk_ring} {
   pcc_partition_balance $clock

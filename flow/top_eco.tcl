@@ -92,6 +92,10 @@ set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {hit_in_valid[*]
 repair_design -slew_margin $::env(PCC_ECO_SLEW_MARGIN) -cap_margin $::env(PCC_ECO_CAP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
+# Repair slew once more, because the hold buffers load nets that were
+# within the limit: run top-route-11 ended with one pin 1 ps over at SS.
+repair_design -slew_margin $::env(PCC_ECO_SLEW_MARGIN) -cap_margin $::env(PCC_ECO_CAP_MARGIN) -verbose
+
 # Place only what is new or resized
 set locked 0
 foreach inst [$block getInsts] {
