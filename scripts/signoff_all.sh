@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 
 out=build/signoff_all
 mkdir -p "$out"
+rm -f "$out"/*.status
 cores=${PCC_CORES:-8}
 results=build/flow/results/asap7
 passed=0
@@ -29,10 +30,59 @@ step() {
     fi
 }
 
+# Start a step in the background; collect its result with collect.
+background=()
+start_step() {
+    local name=$1
+    shift
+    echo "signoff_all $name: started, log in $out/$name.log"
+    (
+        start=$SECONDS
+        if "$@" > "$out/$name.log" 2>&1; then
+            echo "pass $((SECONDS - start))" > "$out/$name.status"
+        else
+            echo "FAIL $((SECONDS - start))" > "$out/$name.status"
+        fi
+    ) &
+    background+=("$name:$!")
+}
+
+# Wait for every background step and count its result. A step that left no
+# status counts as failed.
+collect() {
+    local entry name pid result
+    for entry in "${background[@]}"; do
+        name=${entry%%:*}
+        pid=${entry##*:}
+        wait "$pid"
+        result=$(cat "$out/$name.status" 2>/dev/null || echo "FAIL no status")
+        if [ "${result%% *}" = pass ]; then
+            passed=$((passed + 1))
+            echo "signoff_all $name: pass (${result#* } s)"
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+            echo "signoff_all $name: FAIL (${result#* } s), last lines:"
+            tail -n 15 "$out/$name.log"
+        fi
+    done
+    background=()
+}
+
 # Build both levels to GDS. The top needs the partition's views, so a
 # partition that fails to build stops the run.
 step flow-partition make --no-print-directory partition-views PCC_CORES="$cores"
 [ "$failed" -eq 0 ] || { echo "signoff_all: the partition did not build"; exit 1; }
+
+# Sign the partition and flush its chains while the top builds. The run
+# records its figures in runs/signoff.csv, so that the record names the
+# databases that were signed rather than those of an earlier run; commit
+# that file with the run's record. The top's levels check reads the
+# partition's whole run in its default folder, so it must end first.
+record=${PCC_SIGNOFF_RECORD:---record}
+start_step signoff-pcc_partition signoff run signoff/pcc_partition.toml $record
+start_step scan-shift-partition make --no-print-directory scan-shift PCC_SCAN_LEVEL=partition \
+    PCC_SCAN_NETLIST=$results/pcc_partition/base/6_final.odb
 step flow-top make --no-print-directory top-final PCC_CORES="$cores"
 
 # Pack both levels' hand-off views. A top that did not build would leave an
@@ -49,25 +99,20 @@ else
     echo "signoff_all views: FAIL, not run because the top did not build"
 fi
 
-# Run the sign-off command on each level, on the databases built above. The
-# run records its figures in runs/signoff.csv, so that the record names the
-# databases that were signed rather than those of an earlier run; commit
-# that file with the run's record. The top's levels check reads the
-# partition's whole run in its default folder, so the partition goes first.
-record=${PCC_SIGNOFF_RECORD:---record}
-step signoff-pcc_partition signoff run signoff/pcc_partition.toml $record
-step signoff-pcc_top signoff run signoff/pcc_top.toml $record
-
-# Run the project's own checks on the final databases
-step scan-shift-partition make --no-print-directory scan-shift PCC_SCAN_LEVEL=partition \
-    PCC_SCAN_NETLIST=$results/pcc_partition/base/6_final.odb
-step scan-shift-top make --no-print-directory scan-shift PCC_SCAN_LEVEL=top \
+# Sign the top once the partition's run has ended, with the top's own
+# checks beside it, which read only the final databases.
+collect
+start_step signoff-pcc_top signoff run signoff/pcc_top.toml $record
+start_step scan-shift-top make --no-print-directory scan-shift PCC_SCAN_LEVEL=top \
     PCC_SCAN_NETLIST=$results/pcc_top/base/6_final.odb PCC_SCAN_PARTITION_NETLIST=$results/pcc_partition/base/6_final.odb
-step reset-x-netlist make --no-print-directory reset-x-netlist \
+start_step reset-x-netlist make --no-print-directory reset-x-netlist \
     PCC_RESET_X_PARTITION_NETLIST=$results/pcc_partition/base/6_final.v PCC_RESET_X_TOP_NETLIST=$results/pcc_top/base/6_final.v
-step slvt-share make --no-print-directory slvt-share \
+start_step slvt-share make --no-print-directory slvt-share \
     PCC_SLVT_ODBS="$results/pcc_partition/base/6_final.odb $results/pcc_top/base/6_final.odb"
-step flat-timing make --no-print-directory flat-timing
+start_step flat-timing make --no-print-directory flat-timing
+collect
+
+# These read the sign-off runs' reports as well
 step level-targets make --no-print-directory level-targets
 step correlation-rc make --no-print-directory correlation-rc
 step correlation-margins make --no-print-directory correlation-margins
