@@ -270,6 +270,26 @@ tool's lines, the diagnosis and the fix.
      - 0
      - 25,703
      - not recorded
+   * - top-route-10
+     - top, lockup latches in the RTL
+     - ECO, stopped for memory; equiv and rtl pass on its placement
+     - +28.9 (ECO, routed extraction)
+     - not read
+     - -6.1 (ECO, routed extraction)
+     - 0
+     - not run
+     - not routed
+     - not recorded
+   * - top-route-11
+     - top, lockup latches in the RTL; boundary hold left to the ECO
+     - sign-off: 26 passed, drc among them; clocks, electrical and record failed, ir open
+     - +61.1
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - 0
+     - 21,564
+     - not recorded
 
 Records
 -------
@@ -296,3 +316,5 @@ Records
 * ``top-route-8.rst``: the top's own leaves balanced and a wider delivery, stopped in routing
 * ``top-route-9.rst``: the same with double width on M5 and M7 only, and the ECO's clock balance; the top's clock targets met
 * ``release-3.rst``: make signoff from an empty build folder at ``0c6d5ba``
+* ``top-route-10.rst``: the lockup latches in the top's RTL, three starts through placement, stopped in the ECO
+* ``top-route-11.rst``: boundary hold left to the ECO, 2,078 hold buffers instead of 6,118
