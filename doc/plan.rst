@@ -480,20 +480,37 @@ such wire, 28 ps a segment.
 The tree builder leaves the top's own leaves up to 92 ps apart (run
 top-route-7, the same in its own estimate): its tree spans the strip's
 500 um, and the registers along the east edge are clocked first. The clock
-tree repair therefore puts a chain of BUFx4 in front of each early leaf
-buffer until every leaf is within 12 ps of the latest, and then delays the
-register branch until the partitions' registers meet the mean of the
-top's. The estimate that this balance reads misses the routed delivery:
-in run top-route-5 it put every partition within 1 ps of the registers,
-and the extraction 61 to 91 ps later on ``clk_core`` (26 to 49 ps on
-``clk_ring``). ``make top-clock-offsets`` measures these offsets on a
-finished run and writes ``flow/top_clock_offsets.tcl``, and the balance
-works to the estimate plus them. The ECO stage then measures the
-partitions against the registers once more on the routed extraction,
-takes delay out of the register branch or adds it, and trims early
-partitions beside their pins, so that a change to the delivery shows in
-the same run. Left to the tree builder, each partition clock pin hung as
-one sink at the end of a long unrepeated wire.
+tree repair therefore first gives any register that the tree builder hung
+on a net that also drives clock buffers a buffer of its own, then puts a
+chain of BUFx4 in front of each early leaf buffer until every leaf is
+within 12 ps of the latest, and then delays the register branch until the
+partitions' registers meet the mean of the top's. The latency target of
+every group of the top's registers is therefore the partitions' boundary
+registers, as the partition's slow view gives their insertion delay.
+
+The estimate that this balance reads misses the routed delivery.
+``make top-clock-offsets`` measures, on a finished run, how much later the
+routed extraction before the ECO puts each partition than the clock tree
+step's estimate did, and writes ``flow/top_clock_offsets.tcl``; the
+balance works to the estimate plus these offsets. Measured on the final
+database instead, they held the ECO's own correction, and the tree then
+delayed the register branch by two buffers that the ECO took out again
+(run top-route-9). The ECO stage measures the partitions against the
+registers once more on the routed extraction, takes delay out of the
+register branch or adds it, and trims early partitions beside their pins,
+so that a change to the delivery shows in the same run. Left to the tree
+builder, each partition clock pin hung as one sink at the end of a long
+unrepeated wire.
+
+Because the tree is built to meet on the extraction, the estimates before
+routing read the partitions early, by about 85 ps after the tree and 110
+ps at global route in run top-route-9, and their hold repair put 3,606
+buffers on partition outputs that the routed clocks did not need. Hold
+through the partitions' outputs is therefore left out of the repairs after
+the tree and after global route, for those repairs only, and the ECO
+repairs it against the extraction, where the hit inputs also get their
+plain port budget. In run top-route-11 this took the hold buffers from
+6,118 to 2,078 and setup from +29.0 to +61.1 ps.
 
 A lockup latch clocked at its partition's pin
 closes before that partition's registers launch and opens half a cycle
@@ -604,7 +621,14 @@ Power
 Each partition's grid uses M1 and M2 rails with M5 and M6 straps, and its
 supply pins are on M6. The memories' M4 supply pins are reached by the M5
 straps. The top adds M8 and M9 straps and joins the partitions' M6 pins
-through M7. The static drop limit of 2.5% per rail is shared between the
+through M7. Each partition's current enters the top's grid where its M6
+straps meet the M7 straps above, so the top's M7 straps stand every 2.7 um
+(0.288 um wide) to keep that run short, and M8 and M9, which carry only
+power, have straps 1.7 um wide at pitches of 8.1 and 5.4 um, with two VSS
+straps for each VDD strap on M8, because the VSS bumps stand further from
+the partitions' centre than the VDD bumps. Each rail's bumps stand on a
+43.2 um grid, VSS offset by about half a pitch, and each 16 um bump pad
+feeds the three M9 straps of its rail under it. The static drop limit of 2.5% per rail is shared between the
 levels, because their drops add: 0.6% inside a partition, measured from its
 M6 pins, and 1.9% in the top, measured from bump positions that the top's
 sign-off configuration states. The memories are counted at 3 mW for each
