@@ -119,10 +119,12 @@ proc pcc_leaf_split {clock} {
     set xs [lmap iterm $registers {lindex [[$iterm getInst] getLocation] 0}]
     set ys [lmap iterm $registers {lindex [[$iterm getInst] getLocation] 1}]
     set location [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs] * $dbu)}] [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys] * $dbu)}]]
+    pcc_refresh
     insert_buffer -buffer_cell $::pcc_balance(delay_cell) -net [get_nets $name] \
       -load_pins [lmap member $members {lindex $member 1}] -location $location -buffer_name clkbuf_split_${tag}_$name
     incr split
   }
+  pcc_refresh
   puts "top clock balance: $clock registers split off $split nets that also drive clock buffers"
 }
 
