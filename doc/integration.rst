@@ -493,37 +493,37 @@ The block takes ``VDD`` and ``VSS`` on its M9 straps, which run north to
 south over the whole die. Below them the grid reaches the rows and, through
 M7, the partitions' own supply pins on M6.
 
-.. list-table:: Supply grid of run top-route-9
+.. list-table:: Supply grid of release run 4
    :header-rows: 1
 
    * - Layer
      - Use
      - Width (um)
-     - Pitch of each rail (um)
+     - Pitch (um)
    * - M1, M2
      - rails along the rows
      - 0.018
-     - 0.54
+     - 0.54 a rail
    * - M5
      - straps
      - 0.12
-     - 2.7
+     - 2.7 a rail
    * - M6
      - straps
      - 0.288
-     - 2.7
+     - 2.7 a rail
    * - M7
      - straps, joined to the partitions' M6 pins
-     - 0.544
-     - 5.4
+     - 0.288
+     - 2.7 a rail
    * - M8
-     - straps
-     - 1.6
-     - 21.6
+     - straps, ``VSS``, ``VSS``, ``VDD`` in turn
+     - 1.7
+     - 8.1 for the three
    * - M9
      - straps and the supply pins
-     - 1.6
-     - 21.6
+     - 1.7
+     - 5.4 a rail
 
 .. list-table:: Supply pins, read from the routed database of run top-route-9
    :header-rows: 1
@@ -542,11 +542,12 @@ M7, the partitions' own supply pins on M6.
      - 1.071 to 740.889
 
 The drop analysis assumed the bumps of the following table, as the
-``[power]`` sources of ``signoff/pcc_top.toml`` state them. Each
-rail's bumps sit on every second strap of that rail, on a square grid, with
-the ``VSS`` grid offset by half a pitch in x and y. Each bump feeds its strap
-at three points under its pad. If your bumps differ, the drop figures below
-do not hold for your chip.
+``[power]`` sources of ``signoff/pcc_top.toml`` state them. Each rail's
+bumps stand on a square grid of 43.2 um, eight M9 strap pitches, with the
+``VSS`` grid offset by about half a pitch in x and y. Each bump's 16 um pad
+covers three M9 straps of its rail and feeds each of them at seven points
+2.1 um apart. If your bumps differ, the drop figures below do not hold for
+your chip.
 
 .. list-table:: Bumps assumed by the drop analysis
    :header-rows: 1
@@ -560,12 +561,12 @@ do not hold for your chip.
      - 28.68 + 43.2 i, i = 0 to 6
      - 21.6 + 43.2 j, j = 0 to 16
      - 119, under 16 um pads
-     - 357, at y and y plus or minus 6.4 um
+     - 2,499
    * - ``VSS``
      - 48.28 + 43.2 i, i = 0 to 5
      - 43.2 + 43.2 j, j = 0 to 15
      - 96, under 16 um pads
-     - 288, at y and y plus or minus 6.4 um
+     - 2,016
 
 The static drop budget of each rail is shared between the levels, because
 their drops add. The partition meets its share. The top, fed from
