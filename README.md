@@ -11,20 +11,17 @@ Each partition holds 9 SRAM macros, 72 in all.
 
 <img src="runs/images/top_final.png" alt="Routed top, run top-route-9: eight partitions in a column, the shared logic in the east strip" width="160">
 
-The design is **not signed off**. The partition passes the whole sign-off
-command (SIGNOFF PASS, run `partition-route-4`, figures in
-`runs/signoff.csv`), and release run `release-3` rebuilt it from an empty
-build folder with the same figures. The top is routed to GDS with its own
-clock delivery to the partitions, a balance of its own clock tree's leaves,
-and an ECO stage that balances the partitions' clocks again and repairs
-against the routed top's own extraction. Its latest run, `top-route-9`,
-which `release-3` built from an empty build folder at commit `0c6d5ba`,
-passes 25 checks of the sign-off command, slack, electrical, clocks,
-crossings, DRC, LVS and routing among them; `equiv`, `rtl`, `power` and
-`ir` stay open as faults of the command, each with the own check that
-stands in. The project's own checks pass on the top, its clock targets
-included. Everything still open, with its figure and cause, is in
-`signoff/pending`. The RTL is frozen at commit `b8964b6`. Each figure below
+The design is **not signed off**. Release run `release-4` (commit `b00f591`,
+recorded in `runs/release-4.rst`) rebuilt both levels from an empty build
+folder. Its partition passes every check of the sign-off command but
+`electrical`: 24 pins at SS are up to 0.3269 ns of slew against 0.32 ns, since
+the wire values now fitted to the extraction no longer leave the estimate
+high on every net (partition-route-4, built with the earlier values, signed
+off). The top's result is given below and in the run's record. The RTL's
+one change after freeze puts the 64 scan lockup latches between the
+partitions into the top's RTL, so that the sign-off command's `equiv` and
+`rtl` checks now pass on the top (run `top-route-11`). Everything still
+open, with its figure and cause, is in `signoff/pending`. Each figure below
 names the run that made it.
 
 ## Targets and results
@@ -33,10 +30,10 @@ names the run that made it.
 |---|---|---|---|
 | Hit throughput | 1 hit per cycle per partition (1000 per 1000 cycles) | 1000 (partition and top benches) | `signoff run --only bench`, run `workload` |
 | Window latency | first hit within 7 cycles of the deadline | 7 at the top's east pins (4 without lag) | top bench run `workload` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, 5 N/A) | `runs/partition-route-2.rst` (run partition-route-4) |
-| Setup at SS, partition | 1.134 ns, 35 ps uncertainty, 5% OCV | WNS +130.4 ps at sign-off, every mode and corner | partition-route-4 |
-| Hold at FF, partition | 8 ps uncertainty | +7.1 ps at sign-off | partition-route-4 |
-| Static IR drop, partition | 0.6% of the 2.5% | 0.39% | partition-route-4 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL in `release-4`: 27 passed, `electrical` failed on 24 slew pins at SS (0.3269 ns against 0.32); SIGNOFF PASS in `partition-route-4` with the earlier wire values | `runs/release-4.rst`, `runs/partition-route-2.rst` |
+| Setup at SS, partition | 1.134 ns, 35 ps uncertainty, 5% OCV | WNS +137.5 ps at sign-off, every mode and corner | release-4 |
+| Hold at FF, partition | 8 ps uncertainty | +7.6 ps at sign-off | release-4 |
+| Static IR drop, partition | 0.6% of the 2.5% | 0.35% (VDD) and 0.39% (VSS) | release-4 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; equiv, rtl, power and ir open (`tool:` rows); record failed in `release-3` only on the figures recorded from top-route-7, recorded from top-route-9 since | `runs/top-route-9.rst`, `runs/release-3.rst` |
 | Setup at SS, top | 1.134 ns | WNS +29.0 ps at sign-off, every mode and corner | top-route-9, release-3 |
 | Hold at FF, top | 8 ps uncertainty | +9.9 ps at sign-off, every mode and corner | top-route-9, release-3 |
@@ -49,7 +46,7 @@ names the run that made it.
 | Top outline | about 1:2.5, channels at most 10 um | 1:2.50 (296.8 x 742.0 um), channels 5.33 to 5.64 um | `make level-targets`, top-route-4 and -9 |
 | Clock skew and insertion | 113 ps and 567 ps on clk_core | partition 80.6 ps, 202.3 to 283.0 ps (partition-route-4); top 99.1 ps, 418.6 to 517.7 ps over its own and the partitions' registers, with OCV derates (top-route-9) | `make level-targets` |
 | Partition size | 25,000 estimated, 50,000 limit | 20,740 instances routed (14,118 cells at synthesis) | partition-route-4 |
-| Top's own size | 14,000 estimated, 28,000 limit | 25,703 instances routed, most of them taps, end caps and hold buffers | top-route-9 |
+| Top's own size | 7,000 synthesized cells planned, 28,000 limit | 21,564 own instances routed, 10,637 of them taps and end caps and 2,078 hold buffers (fill apart) | top-route-11, `make instance-counts` |
 | Scan | 7 + 1 chains a partition, threaded through the top | 8 chains shift through the routed top (2,834 to 2,851 cells, 895 on clk_ring) | `make scan-shift`, top-route-2, -4, -6, -7 and -9 |
 | SLVT share | at most 32% of instances | 4.6% partition (routed), 2.80% top (routed, top-route-9) | `make slvt-share` |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 27 and 19, top 26 and 17 | `signoff run --only mutants` |
