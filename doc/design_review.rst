@@ -168,8 +168,12 @@ the sign-off runs of both levels and their own checks.
        and M9 straps to bumps up to 21 um away: 3.95% (VDD) and 6.17% (VSS)
        of static drop against the top's share of 1.9%.
      - high
-     - See ``signoff/pending`` for the grid change and its figures.
-     - Sign-off ``ir`` with the bump feed points.
+     - M7 straps every 2.7 um keep the M6 run to them short, and 1.7 um M8
+       and M9 straps at 8.1 and 5.4 um pitch, two VSS straps for each VDD
+       strap on M8, carry the current sideways; each bump pad feeds the
+       three M9 straps of its rail under it.
+     - Sign-off ``ir`` with the bump feed points, release run 4: 1.65% and
+       1.82%.
    * - T3
      - The clock tree is built with offsets so that the partitions meet the
        top's registers on the routed extraction, but the hold repairs after

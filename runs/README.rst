@@ -290,6 +290,36 @@ tool's lines, the diagnosis and the fix.
      - 0
      - 21,564
      - not recorded
+   * - release-4, partition
+     - partition, fitted wire values and net factors (release run 4)
+     - sign-off: 27 passed, electrical failed (24 slew pins)
+     - +137.5
+     - 0
+     - +7.6 (sign-off)
+     - 0
+     - 0
+     - not recorded
+     - 52.1%
+   * - partition-trial-2
+     - partition, 25% slew margin, 4 threads
+     - sign-off electrical failed (98 slew pins), taken back
+     - +120.3
+     - not read
+     - +8.8 (sign-off)
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+   * - release-4, top
+     - top, new grid above M6, register split (release run 4)
+     - sign-off: 28 passed, levels failed on the partition's run
+     - +63.5
+     - 0
+     - +3.1 (sign-off)
+     - 0
+     - 0
+     - 20,826
+     - not recorded
 
 Records
 -------
@@ -318,3 +348,4 @@ Records
 * ``release-3.rst``: make signoff from an empty build folder at ``0c6d5ba``
 * ``top-route-10.rst``: the lockup latches in the top's RTL, three starts through placement, stopped in the ECO
 * ``top-route-11.rst``: boundary hold left to the ECO, 2,078 hold buffers instead of 6,118
+* ``release-4.rst``: make signoff from an empty build folder at ``b00f591``; the top passes all but ``levels``, the partition fails ``electrical``

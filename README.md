@@ -9,7 +9,7 @@ cluster counts into a luminosity stream, reads out the per-crossing
 histograms in CRC-32 packets, and masters a daisy-chained register ring.
 Each partition holds 9 SRAM macros, 72 in all.
 
-<img src="runs/images/top_final.png" alt="Routed top, run top-route-9: eight partitions in a column, the shared logic in the east strip" width="160">
+<img src="runs/images/top_final.png" alt="Routed top, release run 4: eight partitions in a column, the shared logic in the east strip" width="160">
 
 The design is **not signed off**. Release run `release-4` (commit `b00f591`,
 recorded in `runs/release-4.rst`) rebuilt both levels from an empty build
@@ -17,7 +17,8 @@ folder. Its partition passes every check of the sign-off command but
 `electrical`: 24 pins at SS are up to 0.3269 ns of slew against 0.32 ns, since
 the wire values now fitted to the extraction no longer leave the estimate
 high on every net (partition-route-4, built with the earlier values, signed
-off). The top's result is given below and in the run's record. The RTL's
+off). Its top passes every check of the sign-off command but `levels`, which fails
+only because the partition's run failed. The RTL's
 one change after freeze puts the 64 scan lockup latches between the
 partitions into the top's RTL, so that the sign-off command's `equiv` and
 `rtl` checks now pass on the top (run `top-route-11`). Everything still
@@ -34,21 +35,21 @@ names the run that made it.
 | Setup at SS, partition | 1.134 ns, 35 ps uncertainty, 5% OCV | WNS +137.5 ps at sign-off, every mode and corner | release-4 |
 | Hold at FF, partition | 8 ps uncertainty | +7.6 ps at sign-off | release-4 |
 | Static IR drop, partition | 0.6% of the 2.5% | 0.35% (VDD) and 0.39% (VSS) | release-4 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; equiv, rtl, power and ir open (`tool:` rows); record failed in `release-3` only on the figures recorded from top-route-7, recorded from top-route-9 since | `runs/top-route-9.rst`, `runs/release-3.rst` |
-| Setup at SS, top | 1.134 ns | WNS +29.0 ps at sign-off, every mode and corner | top-route-9, release-3 |
-| Hold at FF, top | 8 ps uncertainty | +9.9 ps at sign-off, every mode and corner | top-route-9, release-3 |
-| Flat timing across the hierarchy | every mode and corner met | setup +23.3 ps at SS, hold +9.9 ps at FF, +12.0 ps inside a partition copy | `make flat-timing`, top-route-9 |
-| Static IR drop, top | 1.9% of the 2.5% | not measured by sign-off (the check stops, see `signoff/pending`); the flow's own analysis, which stands in, reads 0.17% (VDD) and 0.18% (VSS) with every net at 20% activity | top-route-9 |
-| Correlation record 1 | total net capacitance and each of the 1,000 worst setup paths (data path) within 5% of the extraction | +2.1% total capacitance; 306 paths outside 5%, worst -26.3%, mean 4.2% (partition-route-4); top -0.0% and 82 outside (top-route-9), see `signoff/pending` | `runs/correlation.rst` |
-| Correlation record 2 | each stage within 25 ps of sign-off | partition: -3.6, -1.2 and +1.1 ps (partition-route-4); top: +9.8, -12.4 and -3.2 ps (top-route-9) | `runs/correlation.rst` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL in `release-4`: 28 passed, `equiv`, `rtl`, `ir`, `clocks`, `electrical`, DRC, LVS and routing among them; only `levels` failed, because the partition's run failed | `runs/release-4.rst` |
+| Setup at SS, top | 1.134 ns | WNS +63.5 ps at sign-off, every mode and corner | release-4 |
+| Hold at FF, top | 8 ps uncertainty | +3.1 ps at sign-off, every mode and corner | release-4 |
+| Flat timing across the hierarchy | every mode and corner met | FAIL: hold -1.5 ps at FF on one path into `u_packet_framer/bin_word`; setup +26.0 ps at SS | `make flat-timing`, release-4 |
+| Static IR drop, top | 1.9% of the 2.5% | 1.65% (VDD) and 1.82% (VSS) from the bump feed points, sign-off `ir` | release-4 |
+| Correlation record 1 | total net capacitance and each of the 1,000 worst setup paths (data path) within 5% of the extraction | +2.12% total capacitance; 139 paths outside 5%, worst -25.8%, mean 2.98% (release-4); 306 outside on the fit run partition-route-4 | `runs/correlation.rst`, `runs/release-4.rst` |
+| Correlation record 2 | each stage within 25 ps of sign-off | partition -0.8, +8.0 and +11.2 ps; top -25.0, -5.8 and +5.0 ps | `runs/release-4.rst` |
 | Partition utilization | 52% at the start | 52.1% | `make level-targets`, partition-route-4 |
 | Partition outline | about 3:1 | 2.45:1 (211.3 x 86.4 um), see the specification's Floorplan | partition-route-4 |
 | Top outline | about 1:2.5, channels at most 10 um | 1:2.50 (296.8 x 742.0 um), channels 5.33 to 5.64 um | `make level-targets`, top-route-4 and -9 |
-| Clock skew and insertion | 113 ps and 567 ps on clk_core | partition 80.6 ps, 202.3 to 283.0 ps (partition-route-4); top 99.1 ps, 418.6 to 517.7 ps over its own and the partitions' registers, with OCV derates (top-route-9) | `make level-targets` |
+| Clock skew and insertion | 113 ps and 567 ps on clk_core | partition 90.6 ps, 206.7 to 297.3 ps; top 106.5 ps, 409.2 to 515.7 ps over its own and the partitions' registers, with OCV derates | `make level-targets`, release-4 |
 | Partition size | 25,000 estimated, 50,000 limit | 20,740 instances routed (14,118 cells at synthesis) | partition-route-4 |
-| Top's own size | 7,000 synthesized cells planned, 28,000 limit | 21,564 own instances routed, 10,637 of them taps and end caps and 2,078 hold buffers (fill apart) | top-route-11, `make instance-counts` |
-| Scan | 7 + 1 chains a partition, threaded through the top | 8 chains shift through the routed top (2,834 to 2,851 cells, 895 on clk_ring) | `make scan-shift`, top-route-2, -4, -6, -7 and -9 |
-| SLVT share | at most 32% of instances | 4.6% partition (routed), 2.80% top (routed, top-route-9) | `make slvt-share` |
+| Top's own size | 7,000 synthesized cells planned, 28,000 limit | 20,826 own instances routed, 10,637 of them taps and end caps and 1,407 hold buffers (fill apart) | release-4, `make instance-counts` |
+| Scan | 7 + 1 chains a partition, threaded through the top | 8 chains shift through the routed top, through the RTL's 64 lockup latches (2,834 to 2,851 cells, 895 on clk_ring) | `make scan-shift`, release-4 |
+| SLVT share | at most 32% of instances | 4.60% partition, 3.51% top (routed) | `make slvt-share`, release-4 |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 27 and 19, top 26 and 17 | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | partition 98.8% and 98.2%, top 98.2% and 96.8% | `signoff run --only coverage`, in CI |
 
