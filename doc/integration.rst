@@ -10,10 +10,13 @@ The ports' behaviour cycle by cycle is given in the Citadel-PCC interface
 document, and the reasons behind the design in the Citadel-PCC
 specification.
 
-The figures in this guide come from run top-route-9 for the top, built at
-commit ``0c6d5ba``, and run partition-route-4 for the partition. Each table
-names the run and the tool behind its figures, so that a later run changes
-only the tables.
+The supply grid, bump, drop and power figures in this guide come from
+release run 4 (commit ``b00f591``). The other figures come from run
+top-route-9 for the top, built at commit ``0c6d5ba``, and run
+partition-route-4 for the partition; their pins and outline are those of
+release run 4, and their clock figures are not yet measured on it. Each
+table names the run and the tool behind its figures, so that a later run
+changes only the tables.
 
 Outline and pins
 ----------------
@@ -525,7 +528,7 @@ M7, the partitions' own supply pins on M6.
      - 1.7
      - 5.4 a rail
 
-.. list-table:: Supply pins, read from the routed database of run top-route-9
+.. list-table:: Supply pins, read from the routed database of release run 4
    :header-rows: 1
 
    * - Rail
@@ -533,12 +536,12 @@ M7, the partitions' own supply pins on M6.
      - Strap centres x (um)
      - y (um)
    * - ``VDD``
-     - 14
-     - 7.08 + 21.6 i, i = 0 to 13
+     - 54
+     - 7.08 + 5.4 i, i = 0 to 53
      - 1.071 to 740.889
    * - ``VSS``
-     - 14
-     - 5.08 + 21.6 i, i = 0 to 13
+     - 54
+     - 4.38 + 5.4 i, i = 0 to 53
      - 1.071 to 740.889
 
 The drop analysis assumed the bumps of the following table, as the
@@ -569,11 +572,9 @@ your chip.
      - 2,016
 
 The static drop budget of each rail is shared between the levels, because
-their drops add. The partition meets its share. The top, fed from
-these bumps, does not meet its share on either rail, and exceeds the whole
-budget, with the worst points in the middle of a partition. The flow's own
-analysis, fed from every M9 strap along its whole length, reads far less,
-and does not stand for the bumps.
+their drops add. Both levels meet their shares. The worst points lie where
+each partition's current enters the top's grid, in the middle of its M6
+supply straps.
 
 .. list-table:: Static drop at SS
    :header-rows: 1
@@ -596,20 +597,13 @@ and does not stand for the bumps.
      - 0.35%
      - 0.39%
      - the module counter memory, (194.86, 15.02) in the partition
-     - sign-off ``ir``, run partition-route-4
+     - sign-off ``ir``, run partition-route-4 (the same in release run 4)
    * - Top, from the bumps, on the workload
      - 1.9%
-     - 3.95%
-     - 6.17%
-     - ``u_partition_3`` at (112.04, 416.30) for ``VDD``, ``u_partition_7``
-       at (112.04, 50.16) for ``VSS``
-     - sign-off ``ir`` (signoff 1.6d) on run top-route-9
-   * - Top, from every M9 strap
-     - 1.9%
-     - 0.17%
-     - 0.18%
-     - not recorded
-     - the flow's final report, every net at 20% activity, run top-route-9
+     - 1.65%
+     - 1.82%
+     - in the partitions' middle column
+     - sign-off ``ir`` (signoff 1.6d) on release run 4
 
 .. list-table:: Power at SS on the sustained workload (test workload, mode func)
    :header-rows: 1
@@ -619,20 +613,20 @@ and does not stand for the bumps.
      - Power (mW)
      - Made by
    * - One partition copy
-     - 59.33
-     - sign-off ``power``, run partition-route-4
+     - 59.30
+     - sign-off ``power``, release run 4 (59.33 in run partition-route-4)
    * - Its nine memories, within that figure
      - 56.37
      - sign-off ``power``, run partition-route-4
    * - Eight partition copies
-     - 474.62
+     - 474.36
      - sign-off ``power`` of the top, each copy at its own run's figure
    * - The top's own cells
-     - 4.36
-     - sign-off ``power`` on run top-route-9, the block less the copies
+     - 3.53
+     - sign-off ``power`` on release run 4, the block less the copies
    * - The block
-     - 478.98
-     - sign-off ``power`` (signoff 1.6d) on run top-route-9
+     - 477.89
+     - sign-off ``power`` (signoff 1.6d) on release run 4
 
 Views and corners
 -----------------
