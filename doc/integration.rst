@@ -13,8 +13,9 @@ specification.
 The supply grid, bump, drop and power figures in this guide come from
 release run 4 (commit ``b00f591``). The other figures come from run
 top-route-9 for the top, built at commit ``0c6d5ba``, and run
-partition-route-4 for the partition; their pins and outline are those of
-release run 4, and their clock figures are not yet measured on it. Each
+partition-route-4 for the partition. The scripts that place the pins and
+the outline did not change after top-route-9, and the clock figures were
+not measured again on release run 4. Each
 table names the run and the tool behind its figures, so that a later run
 changes only the tables.
 
