@@ -113,11 +113,25 @@ partition-route: partition-grt
 	@$(PYTHON_EXE) $(PCC_ROUTE_GATE_partition)
 	$(call pcc_stage,partition,route,$(PCC_ROUTE_RUN),$(PCC_ROOT)/flow/route_gate.py,$(PCC_STAMPS)/partition.grt,$(PCC_RESULTS_partition)/5_route.odb)
 
+# Repair slew and hold against the routed partition's own extraction and
+# route again (flow/eco.tcl): 5_3_fillcell.odb to 5_route.odb. The placement
+# estimate with the wire values fitted to the extraction met the slew limit
+# on the histogram's high-fanout repair nets, which the router takes round
+# the congested channel between the memories, and sign-off read 24 pins
+# over it (up to 0.3269 ns at SS, release run 4). Slew is repaired to 30%
+# inside the limit, as at the top, and hold to the 20 ps of the clock tree
+# and global route repairs.
+PCC_ECO_RUN_partition = run RUN_SCRIPT=$(PCC_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	PCC_ECO_SLEW_MARGIN=30 PCC_ECO_CAP_MARGIN=10 PCC_ECO_HOLD_MARGIN=20
+.PHONY: partition-eco
+partition-eco: partition-route
+	$(call pcc_stage,partition,eco,$(PCC_ECO_RUN_partition),$(PCC_ROOT)/flow/eco.tcl,$(PCC_STAMPS)/partition.route,$(PCC_RESULTS_partition)/5_4_eco.odb)
+
 # The kit's fakeram and fakeregfile macros have no layout, so they stay empty
 # cells in the GDS.
 PCC_FINAL_RUN = GDS_ALLOW_EMPTY='fake.*' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-partition-final: partition-route
-	$(call pcc_stage,partition,final,$(PCC_FINAL_RUN),,$(PCC_STAMPS)/partition.route,$(PCC_RESULTS_partition)/6_final.gds)
+partition-final: partition-eco
+	$(call pcc_stage,partition,final,$(PCC_FINAL_RUN),,$(PCC_STAMPS)/partition.eco,$(PCC_RESULTS_partition)/6_final.gds)
 
 # Hand-off views of the routed partition, for the top: LEF, netlist, SDC and
 # one Liberty view and SPEF a corner, each corner in a session of its own.

@@ -98,15 +98,20 @@ top-route: top-grt
 	$(call pcc_stage,top,$(PCC_TOP_STAGE)route,$(PCC_TOP_ROUTE_RUN),$(PCC_ROOT)/flow/route_gate.py,$(PCC_STAMPS)/top.$(PCC_TOP_STAGE)grt,$(PCC_RESULTS_top)/5_route.odb)
 
 # Repair slew and hold against the routed top's own extraction and route
-# again (flow/top_eco.tcl): 5_3_fillcell.odb to 5_route.odb. Slew is
+# again (flow/eco.tcl, with the clock balance and the hit inputs' budget of
+# flow/top_eco_pre.tcl first): 5_3_fillcell.odb to 5_route.odb. Slew is
 # repaired to 30% inside its limit, since routing again moves a long net's
 # slew by up to 30%: at 10% (a trial on run top-route-6) one net came back
 # at 328.6 ps against 320, and at 20% (run top-route-6's own ECO) another
-# at 332.9 ps.
-PCC_ECO_RUN_top = run RUN_SCRIPT=$(PCC_ROOT)/flow/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	PCC_ECO_SLEW_MARGIN=30 PCC_ECO_CAP_MARGIN=10
+# at 332.9 ps. Hold is repaired to 20 ps: at 10 ps, routing again left
+# release run 4 at +3.1 ps in sign-off, and flat timing read the boundary
+# paths out of the partitions 1 to 6 ps worse than the partition's views
+# (-1.5 ps at FF).
+PCC_ECO_RUN_top = run RUN_SCRIPT=$(PCC_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	PCC_ECO_PRE_TCL=$(PCC_ROOT)/flow/top_eco_pre.tcl PCC_ECO_SLEW_MARGIN=30 PCC_ECO_CAP_MARGIN=10 PCC_ECO_HOLD_MARGIN=20
+PCC_ECO_INPUTS_top = $(PCC_ROOT)/flow/eco.tcl $(PCC_ROOT)/flow/top_eco_pre.tcl $(PCC_ROOT)/flow/top_clock_balance.tcl $(PCC_ROOT)/flow/top_clock_spine.tcl
 top-eco: top-route
-	$(call pcc_stage,top,$(PCC_TOP_STAGE)eco,$(PCC_ECO_RUN_top),$(PCC_ROOT)/flow/top_eco.tcl $(PCC_ROOT)/flow/top_clock_balance.tcl $(PCC_ROOT)/flow/top_clock_spine.tcl,$(PCC_STAMPS)/top.$(PCC_TOP_STAGE)route,$(PCC_RESULTS_top)/5_4_eco.odb)
+	$(call pcc_stage,top,$(PCC_TOP_STAGE)eco,$(PCC_ECO_RUN_top),$(PCC_ECO_INPUTS_top),$(PCC_STAMPS)/top.$(PCC_TOP_STAGE)route,$(PCC_RESULTS_top)/5_4_eco.odb)
 
 # Fill, the final report and the GDS, merged with the partition's layout
 top-final: top-eco

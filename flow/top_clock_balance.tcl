@@ -1,7 +1,7 @@
 # Top clock balance
 #
 # The clock tree repair (flow/top_cts_repair.tcl) runs these procedures on
-# the placement estimate, and the ECO (flow/top_eco.tcl) runs them again on
+# the placement estimate, and the ECO (flow/top_eco_pre.tcl) runs them again on
 # the routed top's own extraction. ::pcc_balance(refresh) is the command
 # that brings the parasitics up to date after an edit: the estimate before
 # routing, nothing after it, where the new nets stay unannotated.

@@ -1,10 +1,13 @@
-# Top ECO on the routed database
+# ECO on the routed database, for either level
 #
-# The estimate before routing reads long wires short: the extraction puts a
-# wire's coupling at its far end. After routing, this stage extracts the
-# routed top as the final report does, repairs slew and hold against that
-# extraction, and routes the changed nets again:
-# - the partitions' clocks are balanced again on that extraction;
+# The estimate before routing reads some wires short: the extraction puts a
+# wire's coupling at its far end, and a high-fanout net that the router
+# takes round a congested channel reaches its far sinks through more wire
+# than the guide tree. After routing, this stage extracts the routed block
+# as the final report does, repairs slew and hold against that extraction,
+# and routes the changed nets again:
+# - the level's own steps before the repair come from PCC_ECO_PRE_TCL (the
+#   top balances the partitions' clocks there, flow/top_eco_pre.tcl);
 # - every cell that was there stays where it is (LOCKED through the
 #   placement of the new and resized ones);
 # - global route takes the changed nets again, and detailed route then
@@ -12,10 +15,13 @@
 # - the fillers come out before the repair and go back after routing.
 # It reads the route step's 5_3_fillcell.odb and writes 5_route.odb, which
 # the fill step reads (and the same as 5_4_eco.odb, the stage's own
-# result), with its own reports in the reports folder.
+# result), with its own reports in the reports folder. Slew is repaired to
+# PCC_ECO_SLEW_MARGIN percent inside its limit and hold to
+# PCC_ECO_HOLD_MARGIN, in the SDC's ps.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
+set ::pcc_eco_level [expr {$::env(DESIGN_NAME) eq "pcc_top" ? "top" : "partition"}]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
@@ -33,7 +39,7 @@ proc eco_report {label} {
   set hold [sta::format_time [sta::worst_slack_cmd min] 3]
   set slews [sta::max_slew_violation_count]
   set caps [sta::max_capacitance_violation_count]
-  puts "top eco: $label: setup WNS $setup, hold WNS $hold, $slews slew and $caps capacitance violations"
+  puts "$::pcc_eco_level eco: $label: setup WNS $setup, hold WNS $hold, $slews slew and $caps capacitance violations"
   return [list $setup $hold $slews $caps]
 }
 
@@ -55,42 +61,17 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# Balance the partitions against the top's registers on the extraction.
-# The clock tree step balanced them on the placement estimate, with offsets
-# from an earlier run, so a change to the delivery or the tree shows here
-# first. Only the register branch's delay and the trims beside the
-# partitions' pins change, all next to short nets. A net that is edited
-# loses its extraction: in a trial on run top-route-7, a leaf balance here
-# moved leaves that it had not touched by up to 4 ps and still left the
-# leaves 24 ps apart after seven rounds, so the leaves stay as the clock
-# tree step left them.
-source $::env(PCC_TECH_TCL)
-source /opt/signoff/sdc.tcl
-source [file join [file dirname [info script]] top_clock_spine.tcl]
-source [file join [file dirname [info script]] top_clock_balance.tcl]
-foreach inst [pcc_spine_partitions] {
-  foreach clock {clk_core clk_ring} { set ::pcc_clock_offset($clock,[$inst getName]) 0.0 }
+if {[env_var_exists_and_non_empty PCC_ECO_PRE_TCL]} {
+  source $::env(PCC_ECO_PRE_TCL)
 }
-set ::pcc_balance(refresh) {}
-set ::pcc_balance(tag) eco
-foreach clock {clk_core clk_ring} {
-  pcc_partition_balance $clock
-}
-eco_report "after the clock balance"
-
-# Time the hit inputs to their port budget again. The clock tree step asks
-# 20 ps more for the estimate's error on the partitions' clock pins, and
-# this repair times against the extraction: in run top-route-9 that 20 ps
-# alone cost about 1,130 of the 1,393 hold buffers that this stage added on
-# the hit inputs.
-set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {hit_in_valid[*] hit_in_data[*]}]
 
 # Slew and capacitance to the limits, then hold, against the extraction.
 # The nets that the repair makes have no extraction and count no wire
-# (EST-0027). Hold through the partitions' outputs is repaired here only.
+# (EST-0027). At the top, hold through the partitions' outputs is repaired
+# here only.
 
 repair_design -slew_margin $::env(PCC_ECO_SLEW_MARGIN) -cap_margin $::env(PCC_ECO_CAP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(PCC_ECO_HOLD_MARGIN) -verbose
 
 # Repair slew once more, because the hold buffers load nets that were
 # within the limit: run top-route-11 ended with one pin 1 ps over at SS.
@@ -122,7 +103,7 @@ foreach net [$block getNets] {
   set name [$net getName]
   if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} { incr changed }
 }
-puts "top eco: $added cells added, $changed nets changed, $locked cells held in place"
+puts "$pcc_eco_level eco: $added cells added, $changed nets changed, $locked cells held in place"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set cleared 0
 foreach net [$block getNets] {
@@ -130,7 +111,7 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr cleared }
 }
-puts "top eco: wires of $cleared nets cleared for detailed routing"
+puts "$pcc_eco_level eco: wires of $cleared nets cleared for detailed routing"
 
 # The route step's own detailed route settings (ORFS detail_route.tcl)
 set route_args ""
@@ -151,7 +132,7 @@ if {![env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1] && [env_var_exists_and_non_
     incr rounds
   }
 }
-if {![design_is_routed]} { error "top eco: nets are left unrouted" }
+if {![design_is_routed]} { error "$pcc_eco_level eco: nets are left unrouted" }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
@@ -163,6 +144,6 @@ global_connect
 # sign-off's routing check on 11,585 minimum-area shapes.
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-puts "top eco: written 5_route.odb and 5_4_eco.odb"
+puts "$pcc_eco_level eco: written 5_route.odb and 5_4_eco.odb"
 eco_extract 5_eco_after
 lassign [eco_report "after, routed extraction"] setup_after hold_after slews_after caps_after
