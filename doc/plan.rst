@@ -603,17 +603,25 @@ less its margin is the flow's estimate of the sign-off WNS, and repair
 after the clock tree and after global route works to the margin (never
 below zero). ``make correlation-margins`` holds every stage to the
 sign-off WNS within 25 ps at both levels. Hold is repaired to 20 ps in the
-partition and 10 ps in the top, and the top's hit inputs 20 ps beyond
-their budget: with the partitions' clock pins at the end of long tree
-wires, the extraction read them up to 39 ps later than the estimate, and
-the own clock delivery repeats those wires.
+partition and 10 ps in the top before routing, and the top's hit inputs
+20 ps beyond their budget: with the partitions' clock pins at the end of
+long tree wires, the extraction read them up to 39 ps later than the
+estimate, and the own clock delivery repeats those wires.
 
-After routing, an ECO stage (``flow/top_eco.tcl``, ``make top-eco``)
-extracts the routed top as the final report does, repairs slew to 30%
-inside its limit and hold to the flow's hold margin against that
-extraction, with every earlier cell held in place, and routes again on the
-new guides. Before routing the estimate reads long wires short: the
-extraction puts a wire's coupling at its far end.
+After routing, both levels run an ECO stage (``flow/eco.tcl``,
+``make partition-eco`` and ``make top-eco``; the top's clock balance and
+hit-input budget come first, from ``flow/top_eco_pre.tcl``). It extracts
+the routed block as the final report does, repairs slew to 30% inside its
+limit and hold to 20 ps against that extraction, with every earlier cell
+held in place, and routes again on the new guides. Before routing the
+estimate reads some wires short: the extraction puts a wire's coupling at
+its far end, and the histogram's high-fanout repair nets, which the router
+takes round the congested channel between the memories, reach their far
+sinks through more wire than the estimate's tree (the partition's 24 slew
+pins over the limit in release run 4). Routing again moves hold by a few
+picoseconds (10 ps asked, +3.1 ps signed in release run 4's top), and flat
+timing reads the paths out of the partitions 1 to 6 ps worse than their
+views, so the ECO asks 20 ps.
 
 Power
 -----
