@@ -302,7 +302,7 @@ tool's lines, the diagnosis and the fix.
      - 52.1%
    * - partition-trial-2
      - partition, 25% slew margin, 4 threads
-     - sign-off electrical failed (98 slew pins), taken back
+     - sign-off electrical failed (98 slew pins); taken out in c80a6f0
      - +120.3
      - not read
      - +8.8 (sign-off)

@@ -82,7 +82,8 @@ read every net high and left the repair an unstated margin, and run
 partition-route-4, built with them, signed off. A repair margin of 25% was
 tried on a partition built at 4 threads (partition-trial-2) and made it
 worse, 98 pins up to 0.3935 ns (``excerpts/partition-trial-2.signoff.txt``),
-so it was taken back. The flat hold miss is a path whose hold the ECO now
+so it was to be taken back; commit ``d309046`` meant to, but left the
+setting in ``flow/partition/place.mk``, and ``c80a6f0`` took it out. The flat hold miss is a path whose hold the ECO now
 repairs alone, against the partition's views, which read it a few ps easier
 than the flat netlist.
 
