@@ -320,6 +320,26 @@ tool's lines, the diagnosis and the fix.
      - 0
      - 20,826
      - not recorded
+   * - partition-eco-1
+     - partition, release run 4's routed partition with the ECO stage
+     - sign-off: 28 passed, electrical failed only on its stale pending row
+     - +130.0
+     - 0
+     - +17.0 (sign-off)
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+   * - top-eco-20
+     - top, release run 4's routed top, ECO hold to 20 ps, 4 threads
+     - sign-off slack, electrical and clocks (--only): pass; flat timing pass
+     - +63.5
+     - 0
+     - +15.3 (sign-off)
+     - 0
+     - 0
+     - about 22,350 (1,815 cells added by the ECO)
+     - not recorded
 
 Records
 -------
@@ -349,3 +369,4 @@ Records
 * ``top-route-10.rst``: the lockup latches in the top's RTL, three starts through placement, stopped in the ECO
 * ``top-route-11.rst``: boundary hold left to the ECO, 2,078 hold buffers instead of 6,118
 * ``release-4.rst``: make signoff from an empty build folder at ``b00f591``; the top passes all but ``levels``, the partition fails ``electrical``
+* ``partition-eco-1.rst``: the ECO stage on release run 4's partition (its slew miss) and top (hold to 20 ps)
