@@ -18,8 +18,67 @@ foreach inst [pcc_spine_partitions] {
 }
 set ::pcc_balance(refresh) {}
 set ::pcc_balance(tag) eco
+
+# The spread of the partitions' clock pins, in ps: every partition's
+# registers spread as the partition's own do, so the level's skew over the
+# partitions' registers is theirs plus this spread.
+proc pcc_partition_spread_now {clock} {
+  lassign [partition_errors $clock] mean earliest latest target
+  return [expr {$latest - $earliest}]
+}
+
+# The balance trims a partition that is more than its tolerance early with
+# the trim that takes it nearest the top's registers, and that can put it
+# after every other partition: in release run 5 the trims on partitions 0
+# and 1 took them from -12.9 to +1.7 and +2.6 ps while the others stayed at
+# -10.4 to -5.9 ps, the pins' spread grew from 7.0 to 13.0 ps, and the
+# partitions' registers spread 113.9 ps at SS against the 113.4 ps limit.
+# So the ECO's trims stay only if they narrow the spread, and a trim is then
+# put before the earliest partition while that narrows it further.
+proc pcc_partition_spread {clock before} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set after [pcc_partition_spread_now $clock]
+  if {$after > $before} {
+    set removed 0
+    foreach pin $::pcc_balance(pins) {
+      while 1 {
+        set driver [[[$block findITerm $pin] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_trim_eco_* [[$driver getInst] getName]]} break
+        pcc_undo_buffer [$driver getInst]
+        incr removed
+      }
+    }
+    pcc_refresh
+    puts "top clock balance: $clock pins spread [format %.1f $after] ps after the trims, [format %.1f $before] ps before: $removed trims taken out again"
+  }
+  for {set round 0} {$round < 8} {incr round} {
+    set spread [pcc_partition_spread_now $clock]
+    set target [register_mean $clock]
+    set earliest ""
+    foreach pin $::pcc_balance(pins) {
+      set error [partition_error $pin $clock $target]
+      if {$earliest eq "" || $error < $early} { set earliest $pin; set early $error }
+    }
+    lassign [[$block findITerm $earliest] getAvgXY] found x y
+    lassign [pcc_best_delay [[[$block findITerm $earliest] getNet] getName] [list $earliest] \
+      [list [expr {$x / double($dbu) + 2.5}] [expr {$y / double($dbu)}]] \
+      clkbuf_trim_eco_[string map {/ _} $earliest]_spread_$round "pcc_partition_spread_now $clock" $spread] narrowed cell
+    if {$cell eq ""} break
+    puts "top clock balance: $earliest trimmed by $cell, pins spread [format %.1f $spread] to [format %.1f $narrowed] ps"
+  }
+  puts "top clock balance: $clock pins spread [format %.1f [pcc_partition_spread_now $clock]] ps"
+}
+
 foreach clock {clk_core clk_ring} {
+  set ::pcc_balance(insertion) [view_insertion $::env(PCC_PARTITION_SLOW_LIB) $clock]
+  set ::pcc_balance(pins) {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend ::pcc_balance(pins) [$inst getName]/$clock }
+  }
+  set before [pcc_partition_spread_now $clock]
   pcc_partition_balance $clock
+  pcc_partition_spread $clock $before
 }
 eco_report "after the clock balance"
 
