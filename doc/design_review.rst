@@ -6,7 +6,7 @@ through it: area and pin counts against the floorplan, timing budgets across
 the boundaries and corners, clock and power plans, and the design's own
 hazards. Each row gives the failing case as found, its severity, the fix now
 in the specification, and the test or run that covers it. Rows R1 to R10 come
-from the first review and S1 to S5 from a second one. Rows T1 to T6 come from
+from the first review and S1 to S5 from a second one. Rows T1 to T9 come from
 the sign-off runs of both levels and their own checks.
 
 .. list-table::
@@ -212,3 +212,34 @@ the sign-off runs of both levels and their own checks.
      - The specification follows the RTL, whose benches match the model.
      - The interface document's check against the RTL, with directed
        simulation of the register map and the ring answers.
+   * - T7
+     - The partition's placement repair meets the slew limit on the
+       estimate, but two high-fanout repair nets in the histogram channel
+       (114 and 130 sinks) are routed round on more wire, and sign-off reads
+       24 pins at SS up to 0.3269 ns against 0.32 ns.
+     - medium
+     - An ECO stage after routing (``flow/eco.tcl``) repairs slew to 30%
+       inside the limit and hold to 20 ps against the routed partition's
+       own extraction, and routes again. A 25% margin on the placement
+       repair made it worse and is not used.
+     - Sign-off ``electrical`` on trial partition-eco-1 and release run 5.
+   * - T8
+     - Routing again after the top's ECO leaves hold 7 ps below what the ECO
+       repaired to, and flat timing reads the paths out of the partitions
+       1 to 6 ps worse than their views: -1.5 ps at FF into
+       ``u_packet_framer/bin_word``.
+     - medium
+     - The top's ECO repairs hold to 20 ps instead of 10, for about 1,500
+       more hold buffers.
+     - ``make flat-timing`` on trial top-eco-20 and release run 5.
+   * - T9
+     - The top's ECO trims a partition that is more than 12 ps early to the
+       trim nearest the top's registers, which can put it after every other
+       partition: the partitions' clock pins spread 13.0 ps instead of 7.0,
+       and the skew over the partitions' registers read 113.9 ps at SS
+       against 113.4 ps.
+     - medium
+     - The ECO keeps its trims only where they narrow the pins' spread, and
+       trims the earliest partition while that narrows it further
+       (``flow/top_eco_pre.tcl``).
+     - ``make level-targets`` on release run 5.
