@@ -10,14 +10,15 @@ The ports' behaviour cycle by cycle is given in the Citadel-PCC interface
 document, and the reasons behind the design in the Citadel-PCC
 specification.
 
-The supply grid, bump, drop and power figures in this guide come from
-release run 4 (commit ``b00f591``). The other figures come from run
-top-route-9 for the top, built at commit ``0c6d5ba``, and run
-partition-route-4 for the partition. The scripts that place the pins and
-the outline did not change after top-route-9, and the clock figures were
-not measured again on release run 4. Each
-table names the run and the tool behind its figures, so that a later run
-changes only the tables.
+The clock, scan, drop and power figures in this guide come from release
+run 5 (the top's ECO at commit ``8d021cd``, ``runs/release-5.rst``). The
+supply grid, bump and supply pin tables come from release run 4 (commit
+``b00f591``); the grid's script did not change after it. The outline and
+pin tables come from run top-route-9 for the top, built at commit
+``0c6d5ba``, and run partition-route-4 for the partition; the scripts that
+place the pins and the outline did not change after them. Each table names
+the run and the tool behind its figures, so that a later run changes only
+the tables.
 
 Outline and pins
 ----------------
@@ -157,7 +158,7 @@ source. Inside the block, each clock's tree balances the top's
 own registers against the partitions' registers, so the insertion delay that
 you balance your tree to is the spread over all of them.
 
-.. list-table:: Clocks, run top-route-9, on the flow's extraction
+.. list-table:: Clocks, release run 5, on the flow's extraction
    :header-rows: 1
    :widths: 28 16 16 40
 
@@ -174,27 +175,27 @@ you balance your tree to is the spread over all of them.
      - 10 ns
      - the mode SDC
    * - Insertion at SS, every register
-     - 418.6 to 517.7 ps
-     - 282.2 to 339.5 ps
+     - 408.6 to 515.4 ps
+     - 264.7 to 315.6 ps
      - ``make level-targets``, with OCV derates
    * - Insertion at FF, every register
-     - 260.5 to 341.5 ps
-     - 168.9 to 222.6 ps
+     - 260.5 to 338.3 ps
+     - 155.6 to 208.8 ps
      - ``make level-targets PCC_TARGETS_CORNER=fast``, with OCV derates
    * - Mean register arrival at SS
-     - 457.0 ps
-     - 311.0 ps
+     - 461.8 ps
+     - 288.1 ps
      - sign-off ``clocks`` check
    * - Mean register arrival at FF
-     - 289.5 ps
-     - 184.6 ps
+     - 292.1 ps
+     - 170.5 ps
      - sign-off ``clocks`` check
    * - Pin load at SS
-     - 3.17 fF
-     - 3.12 fF
+     - 4.88 fF
+     - 3.11 fF
      - the Liberty views, pin and wire capacitance of the port's net
    * - Pin load at FF
-     - 3.70 fF
+     - 5.79 fF
      - 3.65 fF
      - the Liberty views, pin and wire capacitance of the port's net
 
@@ -421,15 +422,14 @@ cycle earlier, and no hold buffers are needed. The latches after partition 7
 stand beside that partition's pins and take its clock, which gives the long
 wire to the first flip-flop of the top's segment more than half a cycle.
 Where the top's own segment changes clock branch, the stitching step adds a
-latch named ``scan_lockup_own_<n>``. In run top-route-9 the stitching step
-still created the latches after the partitions itself, under names of its
-own, and needed no others.
+latch named ``scan_lockup_own_<n>``. In release run 5 it found the RTL's
+64 latches and needed no others.
 
 The scan flip-flop ``SDFHx1`` has only an inverting output, so a chain with
 an odd number of flip-flops returns its input inverted. The latches add no
 bit to the shift length.
 
-.. list-table:: Scan chains, make scan-shift on run top-route-9
+.. list-table:: Scan chains, make scan-shift on release run 5
    :header-rows: 1
 
    * - Chain
@@ -442,12 +442,12 @@ bit to the shift length.
      - as shifted in
    * - 1
      - ``clk_core``
-     - 2,844
-     - as shifted in
+     - 2,843
+     - inverted
    * - 2
      - ``clk_core``
-     - 2,834
-     - as shifted in
+     - 2,835
+     - inverted
    * - 3
      - ``clk_core``
      - 2,851
@@ -598,13 +598,13 @@ supply straps.
      - 0.35%
      - 0.39%
      - the module counter memory, (194.86, 15.02) in the partition
-     - sign-off ``ir``, run partition-route-4 (the same in release run 4)
+     - sign-off ``ir``, release run 5 (the same in run partition-route-4)
    * - Top, from the bumps, on the workload
      - 1.9%
      - 1.65%
      - 1.82%
      - in the partitions' middle column
-     - sign-off ``ir`` (signoff 1.6d) on release run 4
+     - sign-off ``ir`` (signoff 1.6d) on release run 5
 
 .. list-table:: Power at SS on the sustained workload (test workload, mode func)
    :header-rows: 1
@@ -615,19 +615,19 @@ supply straps.
      - Made by
    * - One partition copy
      - 59.30
-     - sign-off ``power``, release run 4 (59.33 in run partition-route-4)
+     - sign-off ``power``, release run 5 (59.33 in run partition-route-4)
    * - Its nine memories, within that figure
      - 56.37
-     - sign-off ``power``, run partition-route-4
+     - sign-off ``power``, release run 5
    * - Eight partition copies
-     - 474.36
+     - 474.40
      - sign-off ``power`` of the top, each copy at its own run's figure
    * - The top's own cells
-     - 3.53
-     - sign-off ``power`` on release run 4, the block less the copies
+     - 3.59
+     - sign-off ``power`` on release run 5, the block less the copies
    * - The block
-     - 477.89
-     - sign-off ``power`` (signoff 1.6d) on release run 4
+     - 477.99
+     - sign-off ``power`` (signoff 1.6d) on release run 5
 
 Views and corners
 -----------------
@@ -635,7 +635,7 @@ Views and corners
 ``make views`` packs the hand-off set of both levels into ``build/views``.
 Name the runs that built the levels, for example::
 
-    make views PCC_RUN_NAME_partition=partition-route-4 PCC_RUN_NAME_top=top-route-9
+    make views PCC_RUN_NAME_partition=release-5 PCC_RUN_NAME_top=release-5
 
 Both levels must be built first (``make partition-views`` and
 ``make top-final``), because the target runs no flow stage but the top's own

@@ -621,7 +621,13 @@ sinks through more wire than the estimate's tree (the partition's 24 slew
 pins over the limit in release run 4). Routing again moves hold by a few
 picoseconds (10 ps asked, +3.1 ps signed in release run 4's top), and flat
 timing reads the paths out of the partitions 1 to 6 ps worse than their
-views, so the ECO asks 20 ps.
+views, so the ECO asks 20 ps. The top's ECO balances the partitions'
+clocks again on the extraction, and keeps a trim beside a partition's
+clock pin only where it narrows the spread of the eight pins, since every
+partition's registers add their own 91 ps of spread to it: trims that took
+two partitions past the other six widened it from 7.0 to 13.0 ps, and the
+skew over the partitions' registers read 113.9 ps against 113.4 ps
+(release run 5, first pass; 102.7 ps with the trims taken out again).
 
 Power
 -----

@@ -340,6 +340,26 @@ tool's lines, the diagnosis and the fix.
      - 0
      - about 22,350 (1,815 cells added by the ECO)
      - not recorded
+   * - release-5, partition
+     - partition with its ECO stage (release run 5)
+     - sign-off: SIGNOFF PASS, 28 passed; --release 29 passed
+     - +130.0
+     - 0
+     - +17.0 (sign-off)
+     - 0
+     - 0
+     - 20,988 besides 9 memories
+     - 52.1%
+   * - release-5, top
+     - top, ECO hold 20 ps and narrow partition clock pins (release run 5, second pass)
+     - sign-off: SIGNOFF PASS, 29 passed; flat timing and level targets pass
+     - +65.6
+     - 0
+     - +14.2 (sign-off)
+     - 0
+     - 0
+     - 22,220
+     - 67.6% at the start
 
 Records
 -------
@@ -370,3 +390,4 @@ Records
 * ``top-route-11.rst``: boundary hold left to the ECO, 2,078 hold buffers instead of 6,118
 * ``release-4.rst``: make signoff from an empty build folder at ``b00f591``; the top passes all but ``levels``, the partition fails ``electrical``
 * ``partition-eco-1.rst``: the ECO stage on release run 4's partition (its slew miss) and top (hold to 20 ps)
+* ``release-5.rst``: make signoff from an empty build folder at ``0e01179``, brought forward to ``8d021cd`` and ``74888e9``; SIGNOFF PASS at both levels
