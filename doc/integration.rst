@@ -11,7 +11,7 @@ document, and the reasons behind the design in the Citadel-PCC
 specification.
 
 The clock, scan, drop and power figures in this guide come from release
-run 5 (the top's ECO at commit ``8d021cd``, ``runs/release-5.rst``). The
+run 5 (the top's ECO at commit ``8d021cd``; the run's record is in ``runs/``). The
 supply grid, bump and supply pin tables come from release run 4 (commit
 ``b00f591``); the grid's script did not change after it. The outline and
 pin tables come from run top-route-9 for the top, built at commit
