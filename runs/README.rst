@@ -391,3 +391,4 @@ Records
 * ``release-4.rst``: make signoff from an empty build folder at ``b00f591``; the top passes all but ``levels``, the partition fails ``electrical``
 * ``partition-eco-1.rst``: the ECO stage on release run 4's partition (its slew miss) and top (hold to 20 ps)
 * ``release-5.rst``: make signoff from an empty build folder at ``0e01179``, brought forward to ``8d021cd`` and ``74888e9``; SIGNOFF PASS at both levels
+* ``release-6.rst``: make signoff from an empty build folder at ``74888e9``; the same verdicts and figures as release run 5

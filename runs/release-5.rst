@@ -142,5 +142,5 @@ recorded. The layout pictures ``images/top_final.png`` and
 ``images/partition_final.png`` are of these databases.
 
 Not done in this run: a ``make signoff`` wholly from an empty build folder
-at one commit. Release run 6 does that, at ``74888e9``; it had reached the top's
-detailed routing when this record was written and is not part of it.
+at one commit. Release run 6 does that, at ``74888e9``, with the same figures
+(``release-6.rst``).

@@ -22,8 +22,9 @@ its final steps and every sign-off step and own check then ran again at
 stages kept by their content hash, and `74888e9` then set the top's
 placement margin of correlation record 2, which enters no stage. Release
 run `release-6` repeats the whole of `make signoff` from an empty build
-folder at `74888e9`; it had reached the top's detailed routing when this
-was written, and is not recorded here.
+folder at `74888e9` (`runs/release-6.rst`): both levels SIGNOFF PASS
+again, every figure is the same, and its recorded `runs/signoff.csv` is
+the same file.
 
 Three items of the specification stay open and are listed in
 `signoff/pending`, each with its figure, cause and attempts: the
