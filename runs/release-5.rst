@@ -20,8 +20,7 @@ correlation record 1, and correlation record 2, whose top placement margin
 (-120 ps, set on run top-route-7) read 26.9 ps from the better sign-off.
 Commit ``74888e9`` sets that margin from this run; it decides no repair and
 enters no stage, and ``make correlation-margins`` then passed on the same
-build folder. So the result is that of commit ``74888e9`` (tag
-``release-1.0``), with the stages before the top's ECO built from empty at
+build folder. So the result is that of commit ``74888e9``, with the stages before the top's ECO built from empty at
 ``0e01179``, whose inputs to those stages are the same.
 
 First pass, commit ``0e01179``

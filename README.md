@@ -11,7 +11,7 @@ Each partition holds 9 SRAM macros, 72 in all.
 
 <img src="runs/images/top_final.png" alt="Routed top, release run 5: eight partitions in a column, the shared logic in the east strip" width="160">
 
-Release 1.0 is commit `74888e9` (tag `release-1.0`), built and signed in
+Release 1.0 is commit `74888e9`, built and signed in
 release run `release-5` (`runs/release-5.rst`). The installed sign-off
 command gives **SIGNOFF PASS** for both levels, `pcc_partition` and
 `pcc_top`, and `signoff run --release` passes for both (29 and 30 checks passed,
