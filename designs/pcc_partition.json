@@ -61,6 +61,7 @@
       "+test=clusters",
       "+test=histogram",
       "+test=resets",
+      "+test=resets +start=random +verilator+rand+reset+2",
       "+test=registers"
     ]
   },

@@ -71,7 +71,9 @@
       "+test=lumi",
       "+test=ring",
       "+test=resets",
-      "+test=latency"
+      "+test=latency",
+      "+test=busy +core_per_ring=16",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/plan.rst",

@@ -655,10 +655,40 @@ The reference models in ``model/`` give every output of a partition and of
 the top cycle by cycle, and write the directed cases in ``tests/cases/``.
 The partition's bench runs nine tests (``workload``, ``window``,
 ``deadline``, ``counters``, ``drops``, ``clusters``, ``histogram``,
-``resets``, ``registers``) and the top's bench seven (``workload``,
-``timebase``, ``nibble``, ``lumi``, ``ring``, ``resets``, ``latency``).
-Each compares its outputs with the model and checks the latency of every
-crossing, and the design review table names the test for each row.
+``resets``, ``registers``) and the top's bench eight (``workload``,
+``timebase``, ``nibble``, ``lumi``, ``ring``, ``resets``, ``latency``,
+``busy``). Each compares its outputs with the model and checks the latency
+of every crossing, and the design review table names the test for each
+row. Both benches run ``resets`` a second time from a random start state
+(Verilator's ``+verilator+rand+reset+2``). The partition's random-start
+run holds both resets at their minimum length from the first edge, reads
+every histogram bin after the sweep and fails if the outputs before the
+first edge are all 0, since the start was then not random.
+
+The resets tests cover each reset alone in mid-traffic, an access in the
+first cycle after it ends, the minimum length, both together and a random
+start. In the partition, ``reset_counter`` puts a ring reset in each of the
+22 ``clk_ring`` cycles of a module-counter read that waits under sustained
+load, with a read in the first cycle after each. The ring outputs are
+judged from the second ``clk_ring`` edge of a ring reset. At the top, every
+core output is 0 from the third rising edge after ``rst_core_n`` falls and
+stays 0 until the restarted timebase sends new data, as the interface's
+Resets section gives. The two cycles before that edge still carry the
+pipelines' data (a luminosity report among them in two of the run's 14
+core resets), which the interface leaves open and no run compares.
+
+The top's ``busy`` test checks the module counters' busy limit. It runs
+``clk_core`` at 1.25 ns, exactly 16 cycles in each ``clk_ring`` cycle
+(``+core_per_ring=16``), so that every ring request reaches a partition's
+counter a fixed number of core cycles after the master takes it. The bench
+first measures that number for each partition with reads that are served
+at once, then moves the load to other modules and drops one or two hit
+words, so that the first free cycle of the hit stream falls at r + 63,
+r + 64 and r + 65. The first two reads must return the count and the third
+must answer busy. The run says nothing about the limit at 1.134 ns. The
+``ring`` test's time-out read of partition 3 carries write data whose
+upper half looks like a done word, so that a node which passes part of an
+addressed frame on stops the master's time-out count and fails the read.
 
 The scan path between the partition copies cannot be seen at the top's
 ports, because the partition's RTL ties its ``scan_out`` low. You run it
@@ -669,11 +699,13 @@ It checks that ``scan_in[k]`` reaches partition 0, that every latch passes
 its partition's bit on its own chain while its clock is low and holds it
 while the clock is high, and it shifts 40 cycles on both clocks at
 100 MHz. The sign-off command cannot run this bench, because the design's
-bench must not reach inside the design and the mutants are simulated on a
-flattened copy without the partition instances. In that copy the latches
-after partitions 0 to 6 are removed as unused and the latch after
-partition 7 takes a constant 0, so a mutant on a lockup latch changes no
-port there.
+bench must not reach inside the design. In the mutants' flattened copy the
+latches after partitions 0 to 6 are removed as unused and the latch after
+partition 7 takes a constant 0, so a mutant on a lockup latch shows at a
+port only through the latch's start value before it first opens. The
+top's own bench cannot check ``scan_out`` either, because the sign-off
+command also runs it on the stitched netlists, where ``scan_out`` comes
+from the top's own scan flip-flops.
 
 On a stitched top, ``make scan-shift`` checks the same structure in the
 netlist before it shifts. Chain k must leave partition i through
@@ -682,8 +714,8 @@ chain's clock port with no inverter on the way, and the top's own segment
 may begin only after ``scan_lockup_7/u_chain_k``. The only other latches
 allowed there are the flow's ``scan_lockup_own_n``.
 
-The mutants that the benches did not catch in the last runs, and why no
-test reaches them:
+The mutants that the benches do not catch, and why no test reaches them
+(``runs/mutant-survivors.rst`` gives the runs):
 
 .. list-table::
    :header-rows: 1
@@ -692,36 +724,46 @@ test reaches them:
      - Mutant
      - Why no test catches it
    * - partition
-     - bit 26 of a module's hit count stuck at 0
-     - it needs 2^26 hits of one module, about 67 million cycles
+     - bit 26 of a module's hit count stuck at 0 where it enters the
+       counter memory
+     - it shows only after a module has sent 2^26 hits, 67.1 million
+       cycles at one hit a cycle, about two minutes of RTL simulation
+       against 40 s for all of a bench's runs; the counters are read-only,
+       so the ring cannot preset one
    * - partition
      - bit 6 of the histogram sweep address inverted
-     - the sweep still clears all 256 words in 256 cycles, in another order
+     - the sweep visits the 256 words in another order, still writes each
+       with 0 exactly once and ends in the same cycle, and it holds every
+       histogram memory in write, so no read sees the order
    * - partition
      - bit 2 of the slot pointer's reset value inverted
-     - the 16 slots are used in rotation and each is cleared before use
+     - every slot stands in for the slot four below it, in the same bank
+       and with the same parity, and reads and writes move together; the
+       drain sends only rows written for the same crossing
    * - partition
      - the ring node's core side captures the frame in every idle cycle
-     - the frame changes during an access only with a second frame in
-       flight or a ring reset below its minimum length
+     - it differs only if the frame buffer changes during a module-counter
+       read that waits up to 73 ns, which only a ring reset allows; a
+       minimum ring reset and the next frame's address take at least
+       120 ns, and the reset withdraws the request, so the cut access is
+       not answered (``reset_counter`` covers that window)
    * - top
      - reset values of ``next_orbit_early`` and of the adder's input valid
-     - both are overwritten before any use
+     - ``next_orbit_early`` is written at every orbit decision, two cycles
+       before the orbit end that reads it, and the adder's input valid
+       copies the partitions' ``xcnt_valid``, which is already 0 in the
+       last cycle of the adder's reset
    * - top
-     - the report gate's reset enable in two partitions
-     - it changes only held ``xcnt`` values, which the top's adder ignores
-   * - top
-     - a counter read served in the 64th wait cycle answers busy
-     - it moves the busy limit by one cycle, which the pins do not fix
+     - the report gate's enable during a reset, in two partitions
+     - it decides only whether ``xcnt_clusters``, ``xcnt_truncated`` and
+       the report's crossing are cleared in reset and held between pulses;
+       the top reads them only with ``xcnt_valid``, and the partition's
+       bench checks both at the partition's ports
    * - top
      - the clock of ``scan_lockup_7.u_chain_6`` inverted
      - the latch's input is partition 7's ``scan_out``, which the RTL ties
-       low, so ``scan_out[6]`` stays 0; ``make scan-path-rtl`` fails on the
-       same change
-   * - top
-     - a frame to partition 3 leaks two words
-     - the master discards the fragment; the partition bench's frame length
-       check should catch it in the node, which was reasoned, not run
+       low, so ``scan_out[6]`` reads 0 once the latch has been open;
+       ``make scan-path-rtl`` fails on the same change
 
 Coverage and RTL freeze
 -----------------------

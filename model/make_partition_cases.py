@@ -491,6 +491,19 @@ def clusters_case():
     for _ in range(3):
         counts.append(3)
         layouts.append([base] * 3)
+
+    # Rows and columns 1023 apart, which a wrapped compare would join
+    for pattern in [[(9, 1023, 40), (9, 0, 40)], [(9, 40, 1023), (9, 40, 0)], [(9, 1023, 1023), (9, 0, 0)],
+                    [(9, 1023, 1), (9, 0, 0)], [(9, 1, 1023), (9, 0, 0)]]:
+        counts += [len(pattern), 0]
+        layouts += [pattern, []]
+
+    # Back-to-back crossings whose later hits neighbour hits of the crossing before
+    earlier = [(4, 60 + 3 * k, 60) for k in range(5)]
+    for pattern in [[(4, 50, 50)], [(4, 800, 800), (4, 50, 50), (4, 51, 51)], earlier,
+                    [(4, 900, 900), (4, 61, 61), (4, 73, 59)]]:
+        counts.append(len(pattern))
+        layouts.append(pattern)
     counts += [0, 0]
     layouts += [[], []]
     crossings = case.timebase(100, consecutive(1000, len(counts) + model.OPEN_SLOTS + 3))
@@ -681,6 +694,34 @@ def timebase_until(case, start, first, until):
     return case.timebase(start, consecutive(first, count))
 
 
+def reset_start_case():
+    case = Case("reset_start", seed=15)
+    rng = case.random
+
+    # Core reset of the minimum length from the start state, while the bench holds the ring reset for its own
+    release = case.reset(0)
+
+    # Words and a boundary in the release cycle, which the partition ignores, then the first ones taken
+    numbers = word_address_numbers()
+    case.ignored_boundary(release, numbers[0])
+    case.hit(release, random_hits(rng, numbers[0], 1)[0])
+    case.hit(release + 1, random_hits(rng, numbers[0], 1)[0])
+
+    # Read out the bin of every word address, which the sweep must have cleared
+    crossings = case.timebase(release + 1, numbers + numbers[:model.OPEN_SLOTS + 3],
+                              first_orbit=lambda index: int(index < len(numbers)))
+    case.hit(release + 2, random_hits(rng, numbers[0], 1)[0])
+    for crossing in crossings[:len(numbers)]:
+        start = crossing.open + (crossing.index == 0)
+        words = random_hits(rng, crossing.number, rng.choice([0, 1, 2, 3, 5, 8]), near=0.4)
+        for offset, word in enumerate(words):
+            case.hit(start + offset, word)
+    case.length = end_of(crossings)
+    case.read(release + 600, [0x0000, 0x0001, 0x0002])
+    case.read(case.length, MAIN_ADDRESSES + MODULE_ADDRESSES)
+    return case
+
+
 def reset_traffic_case():
     case = Case("reset_traffic", seed=9)
     rng = case.random
@@ -729,6 +770,21 @@ def reset_ring_case():
     return case
 
 
+def reset_counter_case():
+    case = Case("reset_counter", seed=16)
+    case.reset(0, 80)
+    periods = 1200
+    absent = 63
+    crossings = case.timebase(100, consecutive(2000, periods + model.OPEN_SLOTS + 3))
+    sustained_load(case, crossings, periods, lambda index: range(absent))
+    case.mark(crossings[20].deadline + model.FIRST_HIT_CYCLES)
+    case.mark(crossings[periods - 20].deadline + model.FIRST_HIT_CYCLES)
+    case.length = end_of(crossings)
+    case.read(case.length, [address for address in MAIN_ADDRESSES if address != 0x0001]
+              + [model.MODULE_BASE + 2 * absent + kind for kind in (0, 1)])
+    return case
+
+
 def reset_long_case():
     case = Case("reset_long", seed=12)
     case.reset(0, 80)
@@ -762,8 +818,9 @@ def registers_case():
 
 
 CASES = [workload_case, window_case, deadline_case, drops_case, clusters_case, histogram_case,
-         counters_load_case, counters_last_case, reset_traffic_case, reset_transfer_case,
-         reset_ring_case, reset_long_case, reset_sweep_case, registers_case]
+         counters_load_case, counters_last_case, reset_start_case, reset_traffic_case,
+         reset_transfer_case, reset_ring_case, reset_counter_case, reset_long_case, reset_sweep_case,
+         registers_case]
 
 
 def main():

@@ -59,6 +59,7 @@ module pcc_partition_tb;
   localparam real RING_PHASE_NS = 0.37;
   localparam int RING_TIMEOUT = 400;
   localparam int RING_RESET_CYCLES = 4;
+  localparam real START_NS = 0.1;
   localparam real WATCHDOG_NS = 1.5e6;
 
   // Ports
@@ -141,6 +142,7 @@ module pcc_partition_tb;
 
   // Failures
   string test_name;
+  bit random_start;
   string case_name;
   int failures = 0;
   longint case_now = 0;
@@ -252,8 +254,8 @@ module pcc_partition_tb;
   bit measuring;
   longint measure_cycles;
   longint measure_hits;
-  longint measure_total_cycles;
-  longint measure_total_hits;
+  longint measure_total_cycles = 0;
+  longint measure_total_hits = 0;
 
   bit own_clean = 1'b0;
 
@@ -528,8 +530,8 @@ module pcc_partition_tb;
   always @(negedge clk_ring) begin
     ring_monitor_cycles++;
 
-    // Judge nothing before the first ring reset has acted
-    if (ring_monitor_cycles > 3) begin
+    // Judge nothing before the first ring reset has acted, at the second clk_ring edge
+    if (ring_monitor_cycles > 1) begin
       if (!ring_reset_1) begin
         if (ring_out_frame !== 1'b0 || ring_out_data !== '0)
           fail($sformatf("ring outputs frame %b data %h in ring reset", ring_out_frame, ring_out_data));
@@ -834,6 +836,33 @@ module pcc_partition_tb;
     if (served == 0 || busy == 0) fail("reads under load were not both served and busy");
   endtask
 
+  // Both resets at their minimum length from the start state, with a read in the first ring cycle after
+  task automatic reset_start_script();
+    int status;
+    logic [31:0] value;
+    if (reset_starts.size() < 1 || reset_starts[0] != 0) begin
+      fail("case needs a core reset from its first cycle");
+      return;
+    end
+    wait_ring_cycles(RING_RESET_CYCLES);
+    ring_read(ADDRESS_ID, status, value);
+    if (!(status == STATUS_ERROR || (status == STATUS_DONE && value === PARTITION_ID)))
+      fail($sformatf("read of ID in the first ring cycle after the start gave status %0d data %h", status, value));
+    $display("read of ID sent in the first ring cycle after the start: status %0d data %h", status, value);
+  endtask
+
+  // Outputs before either reset has acted show the start state
+  function automatic void check_start_state();
+    logic [123:0] outputs;
+    outputs = {hit_out_valid, hit_out_data, hit_out_cluster_start, xcnt_valid, xcnt_clusters, xcnt_truncated,
+               hist_valid, hist_data, ring_out_frame, ring_out_data};
+    $display("start state: hit_out %b %h %b, xcnt %b %h %b, hist %b %h, ring_out %b %h", hit_out_valid,
+             hit_out_data, hit_out_cluster_start, xcnt_valid, xcnt_clusters, xcnt_truncated, hist_valid,
+             hist_data, ring_out_frame, ring_out_data);
+    if (random_start && outputs === '0)
+      fail("every output is 0 before the resets acted, so the run did not start from a random state");
+  endfunction
+
   // Core reset at min length alone, ring reset alone, then both together
   task automatic reset_traffic_script();
     int status;
@@ -975,6 +1004,43 @@ module pcc_partition_tb;
       ring_flush("after a ring reset");
     end
     $display("transfers cut by a ring reset: %0d answered before the reset", answered);
+  endtask
+
+  // Ring reset in each clk_ring cycle of a module-counter read that waits under sustained load
+  task automatic reset_counter_script();
+    int status;
+    int answered;
+    logic [31:0] value;
+    logic [15:0] address;
+    logic [63:0] answer;
+    address = ADDRESS_MODULE + 16'(2 * ABSENT);
+    answer = {frame_head(1'b0, 1'b1, STATUS_BUSY, 0), address, 32'h0};
+    answered = 0;
+    while (!measuring) @(negedge clk_core);
+    expect_write(ADDRESS_SCRATCH, 32'h6666_0001, STATUS_DONE, "before the ring resets");
+    expect_read(address, STATUS_BUSY, '0, "under load, with no ring reset");
+    for (int reset_at = 0; reset_at < 22; reset_at++) begin
+      ring_flush("before a ring reset");
+      ring_drive({frame_head(1'b0, 1'b0, 0, 0), address, 32'h0}, reset_at);
+
+      // Only the busy answer, and only if it left before the reset acted
+      if (ring_received.size() > 0) begin
+        answered++;
+        if (ring_received[0].frame !== answer)
+          fail($sformatf("frame %h came out of a counter read cut by a ring reset", ring_received[0].frame));
+        void'(ring_received.pop_front());
+      end
+
+      // A read in the first cycle after the reset ends
+      ring_read(ADDRESS_SCRATCH, status, value);
+      if (status != STATUS_DONE || value !== 32'h6666_0001)
+        fail($sformatf("read of SCRATCH after a ring reset %0d ring cycles into a counter read: status %0d data %h",
+                       reset_at, status, value));
+      wait_ring_cycles(20);
+      ring_flush("after a ring reset");
+    end
+    if (!measuring) fail("the load ended before the last ring reset");
+    $display("counter reads cut by a ring reset: %0d answered busy before the reset", answered);
   endtask
 
   // Requests during a long core reset and right after it
@@ -1136,9 +1202,11 @@ module pcc_partition_tb;
   task automatic ring_script();
     case (case_name)
       "counters_load": counters_load_script();
+      "reset_start": reset_start_script();
       "reset_traffic": reset_traffic_script();
       "reset_transfer": reset_transfer_script();
       "reset_ring": reset_ring_script();
+      "reset_counter": reset_counter_script();
       "reset_long": reset_long_script();
       "reset_sweep": reset_sweep_script();
       "registers": registers_script();
@@ -1153,7 +1221,14 @@ module pcc_partition_tb;
     foreach (driven_known[index]) driven_known[index] = 1'b0;
     own_reset();
     worst_latency = -1;
-    @(negedge clk_core);
+
+    // A case from the start state drives its first cycle before the first clk_core edge
+    if (name == "reset_start") begin
+      #(START_NS);
+      check_start_state();
+    end else begin
+      @(negedge clk_core);
+    end
     case_base = core_cycle;
     fork
       begin
@@ -1185,6 +1260,10 @@ module pcc_partition_tb;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+
+    // Give +start=random together with the simulator's random start (+verilator+rand+reset+2 in Verilator).
+    // The run then holds only the case that starts from that state.
+    random_start = $test$plusargs("start=random");
     case (test_name)
       "workload": cases = '{"workload"};
       "window": cases = '{"window"};
@@ -1193,7 +1272,11 @@ module pcc_partition_tb;
       "drops": cases = '{"drops"};
       "clusters": cases = '{"clusters"};
       "histogram": cases = '{"histogram"};
-      "resets": cases = '{"reset_traffic", "reset_transfer", "reset_ring", "reset_long", "reset_sweep"};
+      "resets": begin
+        if (random_start) cases = '{"reset_start"};
+        else cases = '{"reset_start", "reset_traffic", "reset_transfer", "reset_ring", "reset_counter",
+                       "reset_long", "reset_sweep"};
+      end
       "registers": cases = '{"registers"};
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
@@ -1203,9 +1286,18 @@ module pcc_partition_tb;
     $display("test %s: clk_core %0.3f ns, clk_ring %0.1f ns, %0d cases", test_name, core_period_ns,
              RING_PERIOD_NS, cases.size());
 
-    // Release the ring reset after 5 clk_ring cycles
-    repeat (5) @(negedge clk_ring);
-    rst_ring_n <= 1'b1;
+    // Release the ring reset after its minimum length when the first case starts from the start state
+    if (cases[0] == "reset_start") begin
+      fork
+        begin
+          repeat (RING_RESET_CYCLES) @(negedge clk_ring);
+          rst_ring_n <= 1'b1;
+        end
+      join_none
+    end else begin
+      repeat (5) @(negedge clk_ring);
+      rst_ring_n <= 1'b1;
+    end
 
     foreach (cases[index]) run_case(cases[index]);
 

@@ -7,12 +7,20 @@ module pcc_top_tb;
 
   // Clocks
   real  core_period_ns;
+  int   core_per_ring;
   logic clk_core = 1'b0;
   logic clk_ring = 1'b0;
   bit   core_clock_enable = 1'b1;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 1.134;
+
+    // Lock the core clock to a whole number of cycles in each ring cycle when a run asks for it
+    if (!$value$plusargs("core_per_ring=%d", core_per_ring)) core_per_ring = 0;
+    if (core_per_ring > 0) begin
+      core_period_ns = RING_PERIOD_NS / core_per_ring;
+      $display("clk_core at %0.4f ns, %0d cycles in each clk_ring cycle", core_period_ns, core_per_ring);
+    end
     forever begin
       #(core_period_ns / 2.0);
       if (core_clock_enable || clk_core) clk_core = ~clk_core;
@@ -22,7 +30,7 @@ module pcc_top_tb;
   // Start the ring clock off the core grid so that no two edges ever meet.
   initial begin
     #0.3171;
-    forever #10.0 clk_ring = ~clk_ring;
+    forever #(RING_PERIOD_NS / 2.0) clk_ring = ~clk_ring;
   end
 
   // Pins
@@ -155,6 +163,14 @@ module pcc_top_tb;
   bit          burst_active [8];
   int unsigned burst_crossing [8];
   int unsigned burst_extra [8];
+  int unsigned drop_crossing [8];
+  int unsigned drop_words [8];
+
+  // Hits of LIMIT_MODULE at the pins, with the cycle and the cluster count of each
+  int unsigned module_hits [8];
+  int unsigned module_clusters [8];
+  int unsigned hit_cycle [8][HIT_HISTORY];
+  int unsigned hit_clusters [8][HIT_HISTORY];
 
   // Figures
   int unsigned last_hit_crossing [8];
@@ -221,6 +237,8 @@ module pcc_top_tb;
         h = mix32(t.seed ^ (32'(p) << 28) ^ word_count[p]);
         word = hit_word(x, h, t, p, word_count[p]);
         valid = 1'b1;
+        if (drop_words[p] != 0 && timebase_running && x == drop_crossing[p] && phase >= 22 - drop_words[p])
+          valid = 1'b0;
         word_count[p]++;
       end
       MODE_RANDOM: begin
@@ -290,6 +308,17 @@ module pcc_top_tb;
     end
   endtask
 
+  // Note each hit of LIMIT_MODULE
+  task automatic watch_module();
+    for (int p = 0; p < 8; p++)
+      if (hit_out_valid[p] && hit_out_data[64*p+46 +: 6] == LIMIT_MODULE) begin
+        module_hits[p]++;
+        if (hit_out_cluster_start[p]) module_clusters[p]++;
+        hit_cycle[p][module_hits[p] % HIT_HISTORY] = cycle;
+        hit_clusters[p][module_hits[p] % HIT_HISTORY] = module_clusters[p];
+      end
+  endtask
+
   // Follow the readout packets
   task automatic watch_readout();
     if (!ro_valid) begin
@@ -346,6 +375,9 @@ module pcc_top_tb;
       traffic[p] = '0;
       word_count[p] = 0;
       burst_active[p] = 1'b0;
+      drop_words[p] = 0;
+      module_hits[p] = 0;
+      module_clusters[p] = 0;
       last_hit_known[p] = 1'b0;
       first_hit_seen[p] = 1'b0;
     end
@@ -409,7 +441,7 @@ module pcc_top_tb;
         rst_ring_schedule_n <= e.a[0];
         $display("cycle %0d: ring reset %s", cycle, e.a[0] ? "released" : "asserted");
       end
-      OP_RING, OP_TIMEOUT, OP_SWEEP, OP_HELD: begin
+      OP_RING, OP_TIMEOUT, OP_SWEEP, OP_HELD, OP_LIMIT: begin
         ring_request_t r;
         r.kind = e.op;
         r.write = e.c[8];
@@ -543,6 +575,7 @@ module pcc_top_tb;
           fail($sformatf("cycle %0d: a core output is not 0 in a core reset", cycle));
         if (care) fold_outputs();
         watch_hits();
+        watch_module();
         watch_readout();
 
         // Drive the inputs
@@ -604,6 +637,15 @@ module pcc_top_tb;
     else if (ring_edges_since_release < 1000) ring_edges_since_release <= ring_edges_since_release + 1;
     if (rst_ring_n) ring_edges_in_reset <= 0;
     else if (ring_edges_in_reset < 1000) ring_edges_in_reset <= ring_edges_in_reset + 1;
+  end
+
+  // Core cycle at each ring edge and at each take
+  int unsigned ring_edge_cycle;
+  int unsigned ring_take_cycle;
+
+  always @(posedge clk_ring) begin
+    ring_edge_cycle = cycle;
+    if (ring_req_valid && ring_req_ready) ring_take_cycle = cycle;
   end
 
   always @(negedge clk_ring) begin
@@ -742,7 +784,7 @@ module pcc_top_tb;
     core_clock_enable = 1'b0;
     repeat (4) @(negedge clk_ring);
     $display("ring cycle %0d: clk_core stopped, reading partition 3", ring_cycle);
-    ring_transfer(1'b0, 4'd4, 16'h0001, 32'h0, NO_RESET, 1'b0, answered, status, rdata, delay);
+    ring_transfer(1'b0, 4'd4, 16'h0001, TIMEOUT_READ_DATA, NO_RESET, 1'b0, answered, status, rdata, delay);
     if (!answered || status != 2'd3 || delay < 1024 || delay > 1024 + TIMEOUT_SLACK)
       fail($sformatf("ring cycle %0d: time-out read of partition 3 answered %0d status %0d after %0d cycles",
                      ring_cycle, answered, status, delay));
@@ -887,6 +929,162 @@ module pcc_top_tb;
     $display("ring cycle %0d: %s reset sweep done", ring_cycle, reset_core ? "core" : "ring");
   endtask
 
+  // Cycle at the pins of a partition's n-th hit of LIMIT_MODULE
+  function automatic int unsigned cycle_of_count(input int p, input int unsigned count);
+    if (count == 0 || count > module_hits[p] || module_hits[p] - count >= HIT_HISTORY) return 0;
+    return hit_cycle[p][count % HIT_HISTORY];
+  endfunction
+
+  // Cluster count of LIMIT_MODULE at the pins of a partition up to a cycle
+  function automatic int unsigned clusters_at(input int p, input int unsigned at);
+    for (int unsigned n = module_hits[p]; n > 0 && module_hits[p] - n < HIT_HISTORY; n--)
+      if (hit_cycle[p][n % HIT_HISTORY] <= at) return hit_clusters[p][n % HIT_HISTORY];
+    return 0;
+  endfunction
+
+  // Read a module counter of LIMIT_MODULE and find the cycle in which it reached the counter
+  task automatic limit_calibrate(input int p, output int offset, output bit ok);
+    bit answered;
+    logic [1:0] status;
+    logic [31:0] rdata;
+    int unsigned delay;
+    int unsigned served;
+    int unsigned take;
+    int unsigned expected;
+    int first_offset;
+
+    // Every hit is of the read's module, so the read is served in the cycle after it arrives
+    ok = 1'b0;
+    offset = 0;
+    ring_transfer(1'b0, 4'(p + 1), 16'h0100 + 16'(2 * LIMIT_MODULE), 32'h0, NO_RESET, 1'b0,
+                  answered, status, rdata, delay);
+    if (!answered || status != 0) begin
+      fail($sformatf("ring cycle %0d: calibration read of partition %0d answered %0d status %0d",
+                     ring_cycle, p, answered, status));
+      return;
+    end
+    served = cycle_of_count(p, rdata);
+    if (served == 0) begin
+      fail($sformatf("ring cycle %0d: partition %0d module %0d hits %0d match no cycle at the pins",
+                     ring_cycle, p, LIMIT_MODULE, rdata));
+      return;
+    end
+    first_offset = int'(served) - 1 - int'(ring_take_cycle);
+
+    // The cluster count must match the cycle that the offset gives
+    ring_transfer(1'b0, 4'(p + 1), 16'h0101 + 16'(2 * LIMIT_MODULE), 32'h0, NO_RESET, 1'b0,
+                  answered, status, rdata, delay);
+    take = ring_take_cycle;
+    expected = clusters_at(p, take + first_offset + 1);
+    if (!answered || status != 0 || rdata != expected)
+      fail($sformatf("ring cycle %0d: partition %0d module %0d clusters status %0d data %0d, %0d at cycle %0d",
+                     ring_cycle, p, LIMIT_MODULE, status, rdata, expected, take + first_offset + 1));
+
+    // A second hit count must give the same offset
+    ring_transfer(1'b0, 4'(p + 1), 16'h0100 + 16'(2 * LIMIT_MODULE), 32'h0, NO_RESET, 1'b0,
+                  answered, status, rdata, delay);
+    served = cycle_of_count(p, rdata);
+    offset = int'(served) - 1 - int'(ring_take_cycle);
+    if (!answered || status != 0 || served == 0 || offset != first_offset) begin
+      fail($sformatf("ring cycle %0d: partition %0d reads arrive %0d and %0d cycles after the take",
+                     ring_cycle, p, first_offset, offset));
+      return;
+    end
+    $display("ring cycle %0d: partition %0d counter reads arrive %0d core cycles after the take",
+             ring_cycle, p, offset);
+    ok = 1'b1;
+  endtask
+
+  // Read a module counter of LIMIT_MODULE with the first free cycle at r + 64 + shift
+  task automatic limit_read(input int p, input int offset, input int shift);
+    bit answered;
+    logic [1:0] status;
+    logic [31:0] rdata;
+    int unsigned delay;
+    int start;
+    int take = -1;
+    int words = 0;
+    int gap_crossing = 0;
+
+    // Find a take edge whose gap falls on a crossing that has not been sent yet
+    start = int'(cycle) - int'(phase);
+    for (int m = 2; m < LIMIT_PLAN_EDGES && take < 0; m++) begin
+      int edge_cycle = int'(ring_edge_cycle) + core_per_ring * m;
+      for (int e = 1; e <= 2 && take < 0; e++) begin
+        // The last e words of crossing x are dropped, so its hits leave a gap from d + 25 - e
+        int deadline = edge_cycle + offset + LIMIT_WAIT_CYCLES + shift - 25 + e;
+        int x;
+        if ((deadline - start) % 22 != 0) continue;
+        x = int'(crossing) + (deadline - start) / 22 - 15;
+        if (start + 22 * (x + int'(traffic[p].lag) - int'(crossing)) + 22 - e <= int'(cycle) + 2) continue;
+        take = edge_cycle;
+        words = e;
+        gap_crossing = x;
+      end
+    end
+    if (take < 0) begin
+      fail($sformatf("ring cycle %0d: no take edge found for partition %0d", ring_cycle, p));
+      return;
+    end
+    drop_crossing[p] = gap_crossing % 3564;
+    drop_words[p] = words;
+
+    // Take the request at the planned edge
+    while (int'(ring_edge_cycle) + core_per_ring < take) @(negedge clk_ring);
+    ring_transfer(1'b0, 4'(p + 1), 16'h0100 + 16'(2 * LIMIT_MODULE), 32'h0, NO_RESET, 1'b0,
+                  answered, status, rdata, delay);
+    drop_words[p] = 0;
+    if (int'(ring_take_cycle) != take) begin
+      fail($sformatf("ring cycle %0d: partition %0d read taken in cycle %0d, planned %0d",
+                     ring_cycle, p, ring_take_cycle, take));
+      return;
+    end
+
+    // Served up to r + 64, busy after
+    if (shift <= 0) begin
+      if (!answered || status != 0 || rdata != module_hits[p])
+        fail($sformatf("ring cycle %0d: partition %0d read free at r + %0d answered %0d status %0d data %0d, expected 0 and %0d",
+                       ring_cycle, p, LIMIT_WAIT_CYCLES + shift, answered, status, rdata, module_hits[p]));
+    end else begin
+      if (!answered || status != 2 || rdata != 0)
+        fail($sformatf("ring cycle %0d: partition %0d read free at r + %0d answered %0d status %0d data %0d, expected busy",
+                       ring_cycle, p, LIMIT_WAIT_CYCLES + shift, answered, status, rdata));
+    end
+    $display("ring cycle %0d: partition %0d read with its first free cycle at r + %0d: status %0d data %0d",
+             ring_cycle, p, LIMIT_WAIT_CYCLES + shift, status, rdata);
+  endtask
+
+  // Busy limit of module counter reads under a full load
+  task automatic module_limit_test();
+    int offset [8];
+    bit ok [8];
+    int unsigned switched;
+
+    if (core_per_ring == 0) begin
+      fail("the busy limit test needs +core_per_ring");
+      return;
+    end
+
+    // Calibrate each partition while every hit is of LIMIT_MODULE
+    for (int p = 0; p < 8; p++) limit_calibrate(p, offset[p], ok[p]);
+
+    // Move the load to modules 0 to 31 and let LIMIT_MODULE drain
+    for (int p = 0; p < 8; p++) begin
+      traffic[p].module_base = 8'd0;
+      traffic[p].module_mask = 8'd31;
+    end
+    switched = cycle;
+    while (cycle < switched + 22 * LIMIT_SETTLE_CROSSINGS) @(negedge clk_ring);
+    $display("ring cycle %0d: load moved off module %0d", ring_cycle, LIMIT_MODULE);
+
+    // Put the first free cycle just before, at and just after the limit
+    for (int p = 0; p < 8; p++) begin
+      if (!ok[p]) continue;
+      for (int shift = -1; shift <= 1; shift++) limit_read(p, offset[p], shift);
+    end
+    $display("ring cycle %0d: busy limit test done", ring_cycle);
+  endtask
+
   // Ring thread
   initial begin
     ring_request_t request;
@@ -900,6 +1098,7 @@ module pcc_top_tb;
           OP_TIMEOUT: ring_timeout_test();
           OP_HELD:    ring_held_reset();
           OP_SWEEP:   ring_reset_sweep(request.write);
+          OP_LIMIT:   module_limit_test();
           default:    ring_scheduled(request);
         endcase
         ring_busy = 1'b0;

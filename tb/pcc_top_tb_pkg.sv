@@ -20,12 +20,25 @@ package pcc_top_tb_pkg;
   localparam int HELD_CYCLES = 30;
   localparam int HELD_POLLS = 8;
   localparam int unsigned NO_RESET = 32'hFFFFFFFF;
+  localparam real RING_PERIOD_NS = 20.0;
   localparam logic [31:0] TOP_SCRATCH = 32'h5C0A_0000;
   localparam logic [31:0] PARTITION3_SCRATCH = 32'h5C03_3333;
   localparam logic [31:0] PARTITION5_SCRATCH = 32'h5C05_5555;
   localparam logic [3:0] STATUS_DONE_OR_ERROR = 4'h4;
   localparam logic [3:0] STATUS_DONE_OR_BUSY = 4'h5;
   localparam logic [3:0] STATUS_ANY = 4'hF;
+
+  // A read still carries its write data round the ring. This value looks like
+  // a done word, so any part of the frame that a node lets through comes back
+  // to the master and must not stop the time-out.
+  localparam logic [31:0] TIMEOUT_READ_DATA = 32'h4000_5A5A;
+
+  // Module counter busy limit
+  localparam int LIMIT_WAIT_CYCLES = 64;
+  localparam logic [5:0] LIMIT_MODULE = 6'd40;
+  localparam int LIMIT_SETTLE_CROSSINGS = 18;
+  localparam int LIMIT_PLAN_EDGES = 40;
+  localparam int HIT_HISTORY = 4096;
 
   // Event codes
   localparam logic [7:0] OP_TRAFFIC = 8'h01;
@@ -48,6 +61,7 @@ package pcc_top_tb_pkg;
   localparam logic [7:0] OP_SWEEP = 8'h12;
   localparam logic [7:0] OP_END = 8'h13;
   localparam logic [7:0] OP_HELD = 8'h14;
+  localparam logic [7:0] OP_LIMIT = 8'h15;
 
   // Traffic modes
   localparam logic [7:0] MODE_STREAM = 8'd1;
