@@ -707,6 +707,25 @@ top's own bench cannot check ``scan_out`` either, because the sign-off
 command also runs it on the stitched netlists, where ``scan_out`` comes
 from the top's own scan flip-flops.
 
+The top also has a scan shift bench, ``tb/pcc_top_shift_tb.sv``, which the
+sign-off configuration lists as an extra bench. It holds ``scan_mode`` and
+``scan_en`` at 1 and both reset pins low, runs both clocks at 100 MHz from
+time zero, both starting low, and drives a random bit into every chain
+after each falling edge for 200 cycles. In the middle of every half period
+it compares ``scan_out`` with the end of each chain as the RTL builds it.
+Partition 7 drives 0, and the latch after it passes that value while its
+clock is low, so every chain must read 0 from the first sample. The bench
+runs from an all-ones start and from random starts with seeds 1, 2 and 8
+(``+verilator+rand+reset+2``), which between them start each latch after
+partition 7 at 1. A latch whose clock is inverted then shows its start
+value in the first half period, and one whose clock is stuck high shows it
+in every sample. The bench sees only those eight latches, and only a fault
+that shows while a latch holds its start value of 1. The latches after
+partitions 0 to 6 and the order of the chains are checked only by
+``make scan-path-rtl``. The bench states a property of the RTL alone, so it
+takes no part in the netlist simulations, and the mutants that it catches
+do not count at a release, where only the top's own bench is judged.
+
 On a stitched top, ``make scan-shift`` checks the same structure in the
 netlist before it shifts. Chain k must leave partition i through
 ``scan_lockup_i/u_chain_k`` alone, a ``DLLx1`` whose clock comes from the
@@ -759,11 +778,6 @@ The mutants that the benches do not catch, and why no test reaches them
        the report's crossing are cleared in reset and held between pulses;
        the top reads them only with ``xcnt_valid``, and the partition's
        bench checks both at the partition's ports
-   * - top
-     - the clock of ``scan_lockup_7.u_chain_6`` inverted
-     - the latch's input is partition 7's ``scan_out``, which the RTL ties
-       low, so ``scan_out[6]`` reads 0 once the latch has been open;
-       ``make scan-path-rtl`` fails on the same change
 
 Coverage and RTL freeze
 -----------------------
