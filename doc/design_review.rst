@@ -6,7 +6,7 @@ through it: area and pin counts against the floorplan, timing budgets across
 the boundaries and corners, clock and power plans, and the design's own
 hazards. Each row gives the failing case as found, its severity, the fix now
 in the specification, and the test or run that covers it. Rows R1 to R10 come
-from the first review and S1 to S5 from a second one. Rows T1 to T9 come from
+from the first review and S1 to S5 from a second one. Rows T1 to T11 come from
 the sign-off runs of both levels and their own checks.
 
 .. list-table::
@@ -243,3 +243,30 @@ the sign-off runs of both levels and their own checks.
        trims the earliest partition while that narrows it further
        (``flow/top_eco_pre.tcl``).
      - ``make level-targets`` on release run 5.
+   * - T10
+     - The hit inputs' buffers stand in the channels between the histogram
+       memories, so each input's wire is split into pieces drawn on M6 over
+       the memories, on M5 or on M2, and its pins lie by chance beside an
+       M6 strap or between two wires: the inputs' estimates missed the
+       extraction by -35 to +50%, 40 of correlation record 1's 85 paths
+       outside 5%.
+     - low
+     - The hit pins stand three to each gap between M6 strap pairs, their
+       buffers just east of the west reorder column at the pins' height, and
+       their port nets are held whole, with a capacitance factor of their
+       own (Floorplan; Wire parasitics and stage margins). The inputs' pin
+       capacitance at the top now holds the 114 um crossing.
+     - ``make correlation-rc`` on runs partition-source-1 to -5 and on the
+       release run; the top's flow and sign-off on the new views.
+   * - T11
+     - Timing-driven placement leaves the histogram's read selects as trees
+       with leaves of 50 to 130 sinks in the congested channel, which the
+       router reaches through up to twice the guide tree's wire: 17 paths
+       read 5 to 8% slow at global route.
+     - low
+     - Placement splits every net of more than 24 sinks into local groups
+       behind buffers of their own (``flow/place_repair.tcl``); the
+       repair's fanout limit was tried first and strung its buffers in a
+       chain, 85 ps of setup lost (partition-source-1).
+     - ``make correlation-rc`` on partition-source-4 (0 histogram paths
+       outside 5%) and the release run.

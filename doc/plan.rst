@@ -427,7 +427,14 @@ between them. The drain and the compare array take the centre, the module
 counter memory stands on the south edge facing west to its logic, and the
 output registers line the east edge. Only M6 runs east to west over a
 memory, because M5 is vertical and the memories block M1 to M4. The hit
-inputs enter on the west edge and cross the histogram memories on M6. Ring
+inputs enter on the west edge and cross the histogram memories on M6, three
+to each gap between the core grid's M6 strap pairs (2.7 um apart), evenly
+spaced between the straps, in the middle 22 of the core's 31 gaps (y = 13.4
+to 70.6 um). Each input's buffer stands just east of the west reorder
+column, level with its pin, and its port net is held whole (dont_touch), so
+that every input crosses as one straight M6 wire with the same neighbours
+and turns towards its ``word`` register only on the buffer's own net. The
+hold buffers that the inputs need then stand by the registers. Ring
 and scan pins are on the north and south edges at the same x, so stacked
 copies connect across the channel. Everything else is on the east edge.
 
@@ -594,9 +601,29 @@ the launching clock network, is not the path's delay for this purpose:
   data path in an arrival of 778 ps).
 
 The check still prints the arrival per path, and the placement estimate,
-for comparison. The total capacitance holds at both levels; about 300
-paths of the partition and 80 of the top stay outside 5%, set by where one
-net is drawn (``signoff/pending``, ``runs/correlation.rst``).
+for comparison. The total capacitance holds at both levels. What keeps
+paths outside 5% is where single nets are drawn, and three changes at the
+source of those nets narrowed it (``runs/partition-source.rst``):
+
+- The global router derates M2 to 0.7 of its tracks in the partition. At
+  the stock 0.25 the guides held 75% more M2 than the router then drew,
+  and 25% less M4, so an estimate took the wrong layer's values.
+- Placement splits every net of more than 24 sinks into groups of at most
+  24 that stand together, each behind a buffer of its own. The histogram's
+  read selects had leaves of 50 to 130 sinks in the channel between the
+  memories, which the router reached through up to twice the wire of their
+  guide trees. The repair's own fanout limit builds chains instead, which
+  cost 85 ps of setup.
+- The hit inputs cross the memories as straight M6 wires in the gaps
+  between the M6 straps (Floorplan). Their extracted capacitance still
+  ranges from 0.13 to 0.20 fF/um over the same 114 um, by the wiring below
+  them in the channels, and ``flow/net_rc.tcl`` gives them a kind of their
+  own (crossing, 1.00 against 0.67 for the other port nets).
+
+On the fit run of these values, partition-source-5, 61 of the 1,000 worst
+paths stay outside 5% (worst +22.2% at ``scan_out[0]``, mean absolute
+error 2.12%), and the top's figure is that of run top-route-9 (82 paths).
+``signoff/pending`` holds the figure of the last release run.
 
 Each stage carries a setup margin, in ``flow/margins.mk``: the stage's WNS
 less its margin is the flow's estimate of the sign-off WNS, and repair

@@ -11,9 +11,14 @@
 #                width a layer, so the double width changes neither R nor C in
 #                the extraction; the double spacing takes away the coupling to
 #                the next track.
-#   port         nets on a port: the pins are spread evenly along the edges,
-#                so these nets run alone between the last logic and the pins,
-#                over the macros and along the upper layers.
+#   crossing     the partition's hit inputs, whose port nets cross the west
+#                memories as one straight M6 wire between two neighbours at
+#                0.45 to 0.5 um, and turn to their buffer on M5 in the logic.
+#                Their factor is set for the partition alone; at the top the
+#                hit inputs' nets are port nets.
+#   port         the other nets on a port: the pins are spread evenly along
+#                the edges, so these nets run alone between the last logic
+#                and the pins, over the macros and along the upper layers.
 #   clock        the other clock nets, whose leaves end on the registers' clock
 #                pins.
 # flow/layer_rc.tcl gives each kind a factor on the per-layer capacitance,
@@ -26,7 +31,7 @@
 # nets by their factor, in the reduced model the estimate leaves (a pi model
 # and an Elmore delay a load, the pins' capacitance included): C1, C2 and each
 # Elmore delay take the one factor that brings the net's wire capacitance to
-# its new value. Nets on a port are scaled in both estimates,
+# its new value. Nets on a port, the crossings among them, are scaled in both estimates,
 # the others only in the global-route estimate: before global route the clock
 # nets take set_wire_rc -clock, which is fitted to the clock nets as a whole.
 # Nets that a repair changes afterwards are estimated again by the tool
@@ -37,7 +42,11 @@ proc pcc_net_rc_kind {net} {
   set type [$db_net getSigType]
   if {$type ni {SIGNAL CLOCK}} { return "" }
   if {[$db_net getNonDefaultRule] ne "NULL"} { return non_default }
-  if {[llength [$db_net getBTerms]] > 0} { return port }
+  set bterms [$db_net getBTerms]
+  if {[llength $bterms] > 0} {
+    if {[info exists ::pcc_net_rc_factor(crossing)] && [string match hit_in_* [[lindex $bterms 0] getName]]} { return crossing }
+    return port
+  }
   if {$type eq "CLOCK"} { return clock }
   return ""
 }
@@ -91,7 +100,7 @@ proc pcc_net_rc_apply {method} {
   foreach net [get_nets -quiet *] {
     set kind [pcc_net_rc_kind $net]
     if {$kind eq "" || ![info exists ::pcc_net_rc_factor($kind)]} continue
-    if {$method ne "global_routing" && $kind ne "port"} continue
+    if {$method ne "global_routing" && $kind ni {port crossing}} continue
     lappend chosen [list $net $::pcc_net_rc_factor($kind)]
     dict incr counts $kind
   }

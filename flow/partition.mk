@@ -46,8 +46,8 @@ PCC_RTL_partition = $(shell $(MAKE) --no-print-directory -s -C $(FLOW_HOME) -f $
 PCC_SYNTH_INPUTS_partition = $(PCC_COMMON_INPUTS) $(PCC_CONFIG_partition) $(PCC_ROOT)/flow/partition/synth.mk $(PCC_TECH_partition) \
 	$(PCC_ROOT)/constraints/pcc_partition_func.sdc $(PCC_RTL_partition)
 PCC_FLOORPLAN_INPUTS_partition = $(PCC_ROOT)/flow/partition/floorplan.mk $(PCC_ROOT)/flow/partition_macros.tcl \
-	$(PCC_ROOT)/flow/scan_swap.tcl $(PCC_ROOT)/flow/partition_pins.tcl $(PCC_ROOT)/flow/partition_pdn.tcl
-PCC_PLACE_INPUTS_partition = $(PCC_ROOT)/flow/partition/place.mk $(PCC_ROOT)/flow/scan_stitch.tcl $(PCC_ROOT)/flow/place_scan_enable.tcl \
+	$(PCC_ROOT)/flow/scan_swap.tcl $(PCC_ROOT)/flow/partition_pins.tcl $(PCC_ROOT)/flow/partition_pdn.tcl $(PCC_ROOT)/flow/partition_pdn_check.tcl
+PCC_PLACE_INPUTS_partition = $(PCC_ROOT)/flow/partition/place.mk $(PCC_ROOT)/flow/scan_stitch.tcl $(PCC_ROOT)/flow/place_repair.tcl \
 	$(PCC_ROOT)/flow/place_connect.tcl
 
 .PHONY: partition-tech partition-synth partition-floorplan partition-place partition-abstract partition-check partition-cts partition-grt
@@ -97,8 +97,9 @@ PCC_CTS_INPUTS_partition = $(PCC_ROOT)/flow/partition/cts.mk $(PCC_ROOT)/flow/ct
 partition-cts: partition-place
 	$(call pcc_stage,partition,cts,$(call pcc_repair_margin,partition,cts) do-cts,$(PCC_CTS_INPUTS_partition),$(PCC_STAMPS)/partition.place,$(PCC_RESULTS_partition)/4_cts.odb)
 
+PCC_GRT_INPUTS_partition = $(PCC_ROOT)/flow/partition/route.mk $(PCC_ROOT)/flow/partition_grt_pre.tcl
 partition-grt: partition-cts
-	$(call pcc_stage,partition,grt,$(call pcc_repair_margin,partition,grt) do-5_1_grt,,$(PCC_STAMPS)/partition.cts,$(PCC_RESULTS_partition)/5_1_grt.odb)
+	$(call pcc_stage,partition,grt,$(call pcc_repair_margin,partition,grt) do-5_1_grt,$(PCC_GRT_INPUTS_partition),$(PCC_STAMPS)/partition.cts,$(PCC_RESULTS_partition)/5_1_grt.odb)
 
 # Detailed routing starts only from a global route with no overflow and slack
 # within 20 ps of closure. Routing that has not converged by the 30th pass

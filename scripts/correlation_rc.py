@@ -122,14 +122,16 @@ def layer_fits(nets, layers, vias, via_ohms, prefix, min_share):
     return result, float(ohm_fit), float(farad_fit), int(wired.sum())
 
 
-KINDS = ("non_default", "port", "clock")
+KINDS = ("non_default", "crossing", "port", "clock")
 
 
-def net_kind(net):
+def net_kind(net, level):
     """The kind of net that flow/net_rc.tcl gives a factor of its own, or
     "" for the signal nets off the ports that the per-layer values describe."""
     if net["rule"]:
         return "non_default"
+    if net["ports"] > 0 and level == "partition" and net["net"].startswith("hit_in_"):
+        return "crossing"
     if net["ports"] > 0:
         return "port"
     if net["type"] == "clock":
@@ -169,6 +171,7 @@ def main():
     parser = argparse.ArgumentParser(description="Compares the pre-route RC estimate of a routed block with its extraction.")
     parser.add_argument("run", type=Path, help="folder written by scripts/correlation_rc.tcl")
     parser.add_argument("--label", required=True, help="name of the RC set under test, for the report")
+    parser.add_argument("--level", choices=("partition", "top"), required=True, help="level of the routed block")
     parser.add_argument("--limit", type=float, default=5.0, help="largest error held, in percent")
     parser.add_argument("--min-share", type=float, default=0.01, help="least share of the wire for a layer to be fitted")
     parser.add_argument("--write-corrected", type=Path, help="Tcl file for the fitted values, written when the set misses")
@@ -208,7 +211,7 @@ def main():
     # Fit the extraction per layer
     # The per-layer values are fitted to the signal nets off the ports; the
     # other kinds of net get a factor of their own below.
-    plain = [net for net in nets if net_kind(net) == ""]
+    plain = [net for net in nets if net_kind(net, args.level) == ""]
     routed, routed_ohm_fit, routed_farad_fit, routed_count = layer_fits(plain, layers, vias, via_ohms, "routed", args.min_share)
     guided, guided_ohm_fit, guided_farad_fit, guided_count = layer_fits(plain, layers, vias, via_ohms, "guide", args.min_share)
     say(f"fit on routed length: {routed_count} signal nets off the ports, R^2 {routed_ohm_fit:.3f} for R and {routed_farad_fit:.3f} for C")
@@ -267,7 +270,7 @@ def main():
     summary["kinds"] = {}
     factors = {}
     for kind in KINDS:
-        chosen = [net for net in nets if net_kind(net) == kind]
+        chosen = [net for net in nets if net_kind(net, args.level) == kind]
         if not chosen:
             continue
         extracted = sum(net["extracted_ff"] for net in chosen)

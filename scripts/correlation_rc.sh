@@ -141,7 +141,7 @@ compare_signoff
 
 # Judge the RC under test
 status=0
-"$python" scripts/correlation_rc.py "$out/flow" --label "RC under test" --limit "$limit" \
+"$python" scripts/correlation_rc.py "$out/flow" --label "RC under test" --level "$level" --limit "$limit" \
     --write-corrected "$out/corrected_rc.tcl" --source "$odb" | tee "$out/flow.txt" || status=${PIPESTATUS[0]}
 [ $status -le 1 ] || fail "the figures of the RC under test could not be read"
 if [ $status -eq 0 ]; then
@@ -153,7 +153,7 @@ fi
 # Try the fitted values
 run_session fitted "$platform_rc $out/corrected_rc.tcl $root/flow/net_rc.tcl"
 fitted=0
-"$python" scripts/correlation_rc.py "$out/fitted" --label "fitted values" --limit "$limit" \
+"$python" scripts/correlation_rc.py "$out/fitted" --label "fitted values" --level "$level" --limit "$limit" \
     | tee "$out/fitted.txt" || fitted=${PIPESTATUS[0]}
 [ $fitted -le 1 ] || fail "the figures of the fitted values could not be read"
 if [ $fitted -eq 0 ]; then

@@ -149,7 +149,7 @@ proc record_values {stream stage} {
   puts $stream [format "%s,clock,%.6g,%.6g" $stage \
     [expr {[est::wire_clk_resistance $scene] * 1e-6}] [expr {[est::wire_clk_capacitance $scene] * 1e9}]]
   # The capacitance factors of flow/net_rc.tcl, a net kind a row
-  foreach kind {non_default port clock} {
+  foreach kind {non_default crossing port clock} {
     if {[info exists ::pcc_net_rc_factor($kind)]} {
       puts $stream [format "%s,factor_%s,1,%.6g" $stage $kind $::pcc_net_rc_factor($kind)]
     }

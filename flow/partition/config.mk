@@ -21,3 +21,4 @@ include $(dir $(DESIGN_CONFIG))synth.mk
 include $(dir $(DESIGN_CONFIG))floorplan.mk
 include $(dir $(DESIGN_CONFIG))place.mk
 include $(dir $(DESIGN_CONFIG))cts.mk
+include $(dir $(DESIGN_CONFIG))route.mk

@@ -21,3 +21,4 @@ export MACRO_PLACEMENT_TCL = $(PCC_ROOT)/flow/partition_macros.tcl
 export POST_FLOORPLAN_TCL = $(PCC_ROOT)/flow/scan_swap.tcl
 export POST_MACRO_PLACE_TCL = $(PCC_ROOT)/flow/partition_pins.tcl
 export PDN_TCL = $(PCC_ROOT)/flow/partition_pdn.tcl
+export POST_PDN_TCL = $(PCC_ROOT)/flow/partition_pdn_check.tcl

@@ -1,0 +1,3 @@
+# Citadel-PCC partition routing
+
+export PRE_GLOBAL_ROUTE_TCL = $(PCC_ROOT)/flow/partition_grt_pre.tcl
