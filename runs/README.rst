@@ -360,6 +360,56 @@ tool's lines, the diagnosis and the fix.
      - 0
      - 22,220
      - 67.6% at the start
+   * - partition-source-1
+     - partition, hit buffers by their registers, output buffers at their pins, repair fanout limit 24, M2 derate (trial, 8 threads)
+     - routed with its ECO, ``make correlation-rc``; not signed off
+     - +53.0 (+58.2 at global route)
+     - 0
+     - +20.1 at global route
+     - 0
+     - 0
+     - 21,382 besides 9 memories
+     - 52.1%
+   * - partition-source-2
+     - partition, as 1 without the fanout limit (trial, 8 threads)
+     - routed with its ECO, ``make correlation-rc``; not signed off
+     - +139.9 (+128.4 at global route)
+     - 0
+     - +20.0 at global route
+     - 0
+     - 0
+     - 20,866 besides 9 memories
+     - 52.1%
+   * - partition-source-3
+     - partition, hit buffers at the reorder column, port nets whole, M2 derate (trial, 8 threads)
+     - routed with its ECO, ``make correlation-rc``; not signed off
+     - +135.4 (+150.4 at global route)
+     - 0
+     - +20.2 at global route
+     - 0
+     - 0
+     - 20,897 besides 9 memories
+     - 52.1%
+   * - partition-source-4
+     - partition, as 3 with nets over 24 sinks split into local groups (trial, 8 threads)
+     - routed with its ECO, ``make correlation-rc``; not signed off
+     - +155.9 (+145.3 at global route)
+     - 0
+     - +20.0 at global route
+     - 0
+     - 0
+     - 21,324 besides 9 memories
+     - 52.1%
+   * - partition-source-5
+     - partition, as 4 with the hit pins between the M6 straps; fit run of the release's wire values (trial, 8 threads)
+     - routed with its ECO, ``make correlation-rc``; not signed off
+     - +127.5 (+129.9 at global route)
+     - 0
+     - +20.1 at global route
+     - 0
+     - 0
+     - 21,439 besides 9 memories
+     - 52.1%
 
 Records
 -------
@@ -392,3 +442,5 @@ Records
 * ``partition-eco-1.rst``: the ECO stage on release run 4's partition (its slew miss) and top (hold to 20 ps)
 * ``release-5.rst``: make signoff from an empty build folder at ``0e01179``, brought forward to ``8d021cd`` and ``74888e9``; SIGNOFF PASS at both levels
 * ``release-6.rst``: make signoff from an empty build folder at ``74888e9``; the same verdicts and figures as release run 5
+* ``partition-source.rst``: correlation record 1 at the source of the nets, runs partition-source-1 to -5
+* ``mutant-survivors.rst``: a test or a reason for each mutant that release run 5 left alive
