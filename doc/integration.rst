@@ -10,8 +10,10 @@ The ports' behaviour cycle by cycle is given in the Citadel-PCC interface
 document, and the reasons behind the design in the Citadel-PCC
 specification.
 
-The clock, scan, drop and power figures in this guide come from release
-run 5 (the top's ECO at commit ``8d021cd``; the run's record is in ``runs/``). The
+The clock figures in this guide come from release run 5 (the top's ECO at
+commit ``8d021cd``), and the scan, drop and power figures and the west hit
+pins from release run 7 (commit ``41f1535``); the runs' records are in
+``runs/``. The
 supply grid, bump and supply pin tables come from release run 4 (commit
 ``b00f591``); the grid's script did not change after it. The outline and
 pin tables come from run top-route-9 for the top, built at commit
@@ -47,7 +49,7 @@ above, on its M9 straps (see Power).
    * - Supply pins
      - ``VDD`` and ``VSS`` on M9 only
 
-.. list-table:: Pins by edge, run top-route-9 (y of the pin centres)
+.. list-table:: Pins by edge, y of the pin centres (west hit pins from release run 7, the others from run top-route-9)
    :header-rows: 1
    :widths: 10 8 46 20 16
 
@@ -59,8 +61,8 @@ above, on its M9 straps (see Power).
    * - West
      - M6
      - ``hit_in_data[511:0]``, ``hit_in_valid[7:0]``
-     - 8.46 to 733.84
-     - 1.28 to 1.34
+     - 20.11 to 719.76
+     - 0.51 to 1.73
    * - West
      - M4
      - ``ttc_oc0``, ``ttc_bc0``
@@ -104,11 +106,13 @@ above, on its M9 straps (see Power).
      - 0.96 to 1.02
 
 Each partition's hit pins lie within its own height on both edges, so each
-stream runs straight across the block. Place the sources and sinks of the
+stream runs straight across the block. The west pins of a partition stand
+three to each gap between its M6 power straps, 0.51 um apart inside a gap,
+from 13.4 to 70.6 um above the partition's south edge. Place the sources and sinks of the
 hit words at the same heights on your side. The ``ttc_*`` pins enter in the
 channel between partitions 3 and 4.
 
-.. list-table:: Hit pins of each partition, run top-route-9 (y in um)
+.. list-table:: Hit pins of each partition, release run 7 (y in um, from ``scripts/hit_pins.tcl``)
    :header-rows: 1
 
    * - Partition
@@ -117,35 +121,35 @@ channel between partitions 3 and 4.
      - East pins
    * - 0
      - 649.152 to 735.552
-     - 650.90 to 733.84
+     - 662.54 to 719.76
      - 683.05 to 726.20
    * - 1
      - 557.376 to 643.776
-     - 559.12 to 642.06
+     - 570.77 to 627.98
      - 591.28 to 634.43
    * - 2
      - 465.600 to 552.000
-     - 467.34 to 550.29
+     - 478.99 to 536.21
      - 499.50 to 542.65
    * - 3
      - 373.824 to 460.224
-     - 375.57 to 458.51
+     - 387.22 to 444.43
      - 407.72 to 450.88
    * - 4
      - 282.048 to 368.448
-     - 283.79 to 366.74
+     - 295.44 to 352.66
      - 315.95 to 359.10
    * - 5
      - 190.272 to 276.672
-     - 192.02 to 274.96
+     - 203.66 to 260.88
      - 224.17 to 267.32
    * - 6
      - 98.496 to 184.896
-     - 100.24 to 183.18
+     - 111.89 to 169.10
      - 132.40 to 175.55
    * - 7
      - 6.720 to 93.120
-     - 8.46 to 91.41
+     - 20.11 to 77.33
      - 40.62 to 83.77
 
 Clocks
@@ -422,14 +426,14 @@ cycle earlier, and no hold buffers are needed. The latches after partition 7
 stand beside that partition's pins and take its clock, which gives the long
 wire to the first flip-flop of the top's segment more than half a cycle.
 Where the top's own segment changes clock branch, the stitching step adds a
-latch named ``scan_lockup_own_<n>``. In release run 5 it found the RTL's
+latch named ``scan_lockup_own_<n>``. In release run 7 it found the RTL's
 64 latches and needed no others.
 
 The scan flip-flop ``SDFHx1`` has only an inverting output, so a chain with
 an odd number of flip-flops returns its input inverted. The latches add no
 bit to the shift length.
 
-.. list-table:: Scan chains, make scan-shift on release run 5
+.. list-table:: Scan chains, make scan-shift on release run 7
    :header-rows: 1
 
    * - Chain
@@ -446,12 +450,12 @@ bit to the shift length.
      - inverted
    * - 2
      - ``clk_core``
-     - 2,835
-     - inverted
+     - 2,834
+     - as shifted in
    * - 3
      - ``clk_core``
-     - 2,851
-     - inverted
+     - 2,852
+     - as shifted in
    * - 4
      - ``clk_core``
      - 2,834
@@ -598,13 +602,13 @@ supply straps.
      - 0.35%
      - 0.39%
      - the module counter memory, (194.86, 15.02) in the partition
-     - sign-off ``ir``, release run 5 (the same in run partition-route-4)
+     - sign-off ``ir``, release run 7 (the same in release run 5)
    * - Top, from the bumps, on the workload
      - 1.9%
      - 1.65%
      - 1.82%
      - in the partitions' middle column
-     - sign-off ``ir`` (signoff 1.6d) on release run 5
+     - sign-off ``ir`` (signoff 1.6d) on release run 7 (the same in release run 5)
 
 .. list-table:: Power at SS on the sustained workload (test workload, mode func)
    :header-rows: 1
@@ -615,19 +619,19 @@ supply straps.
      - Made by
    * - One partition copy
      - 59.30
-     - sign-off ``power``, release run 5 (59.33 in run partition-route-4)
+     - sign-off ``power``, release run 7 (the same in release run 5)
    * - Its nine memories, within that figure
      - 56.37
-     - sign-off ``power``, release run 5
+     - sign-off ``power``, release run 7
    * - Eight partition copies
-     - 474.40
+     - 474.42
      - sign-off ``power`` of the top, each copy at its own run's figure
    * - The top's own cells
-     - 3.59
-     - sign-off ``power`` on release run 5, the block less the copies
+     - 3.91
+     - sign-off ``power`` on release run 7, the block less the copies
    * - The block
-     - 477.99
-     - sign-off ``power`` (signoff 1.6d) on release run 5
+     - 478.32
+     - sign-off ``power`` (signoff 1.6d) on release run 7
 
 Views and corners
 -----------------

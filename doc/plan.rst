@@ -622,8 +622,13 @@ source of those nets narrowed it (``runs/partition-source.rst``):
 
 On the fit run of these values, partition-source-5, 61 of the 1,000 worst
 paths stay outside 5% (worst +22.2% at ``scan_out[0]``, mean absolute
-error 2.12%), and the top's figure is that of run top-route-9 (82 paths).
-``signoff/pending`` holds the figure of the last release run.
+error 2.12%). On release run 7, whose partition was built from RTL with
+them, 72 stay outside (worst -23.98% at ``word[20]``, mean 2.14%, total
+capacitance +0.95%), against 85 on release run 5. What still limits them
+is the wiring below the hit inputs in the logic channels (0.13 to
+0.20 fF/um on the same straight 114 um) and the density of the histogram
+channel, whose multiplexer outputs read 10 to 30 ps slower on the
+extraction. The top's figure is that of run top-route-9 (82 paths).
 
 Each stage carries a setup margin, in ``flow/margins.mk``: the stage's WNS
 less its margin is the flow's estimate of the sign-off WNS, and repair

@@ -410,6 +410,26 @@ tool's lines, the diagnosis and the fix.
      - 0
      - 21,439 besides 9 memories
      - 52.1%
+   * - release-7, partition
+     - partition with straight hit inputs and split nets, refitted wire values (release run 7)
+     - sign-off: SIGNOFF PASS, 28 passed
+     - +139.1
+     - 0
+     - +14.8 (sign-off)
+     - 0
+     - 0
+     - 21,424 besides 9 memories
+     - 52.1%
+   * - release-7, top
+     - top on release run 7's partition (release run 7)
+     - sign-off: SIGNOFF PASS, 29 passed; flat timing and level targets pass
+     - +78.7
+     - 0
+     - +19.2 (sign-off)
+     - 0
+     - 0
+     - 22,041
+     - 67.6% at the start
 
 Records
 -------
@@ -444,3 +464,4 @@ Records
 * ``release-6.rst``: make signoff from an empty build folder at ``74888e9``; the same verdicts and figures as release run 5
 * ``partition-source.rst``: correlation record 1 at the source of the nets, runs partition-source-1 to -5
 * ``mutant-survivors.rst``: a test or a reason for each mutant that release run 5 left alive
+* ``release-7.rst``: make signoff from an empty build folder at ``41f1535`` (release 1.1); SIGNOFF PASS at both levels

@@ -112,8 +112,48 @@ What each run showed
 
 Run 5 is the layout of the release, and its extraction is the fit of the
 committed ``flow/layer_rc.tcl`` and of the crossing factor in
-``flow/net_rc.tcl``. The values are tested on the release run, which
-builds the partition from RTL with them.
+``flow/net_rc.tcl``. The values are tested on release run 7, which built
+the partition from RTL with them (``release-7.rst``): every per-layer
+value and kind factor held within 3.5% there, except M2 per um of drawn
+wire, which the guides do not use.
+
+.. list-table:: Record 1 by class, paths outside 5% (worst)
+   :header-rows: 1
+
+   * - Class
+     - Release run 5
+     - partition-source-5 (fit run)
+     - Release run 7 (test run)
+   * - hit inputs
+     - 40 (-25.8%, ``word[2]``)
+     - 30 (-19.4%)
+     - 27 (-24.0%, ``word[20]``)
+   * - into or out of the histogram
+     - 24 (-7.8%, +9.6%)
+     - 14 (-9.2%)
+     - 28 (-9.2%, +12.2%)
+   * - output ports
+     - 11 (+15.0%)
+     - 10 (+22.2%)
+     - 10 (+15.4%)
+   * - scan paths and other
+     - 10
+     - 7
+     - 7 (+20.3%)
+   * - all, mean absolute error
+     - 85, 2.87%
+     - 61, 2.12%
+     - 72, 2.14%
+   * - total net capacitance
+     - +1.97%
+     - +0.79%
+     - +0.95%
+
+The histogram class did not hold what run 4 showed: its error on release
+run 7 is spread over the multiplexer outputs in the channel, each 10 to
+30 ps slower on the extraction, rather than on one long net, so it follows
+the channel's density. The split nets still remove the leaves of 50 to 130
+sinks.
 
 .. image:: images/partition_source_5_place.png
    :width: 100%
