@@ -10,7 +10,7 @@ ECO'd partition at 8 threads, with the wire values of release run 5, and
 was then read by ``make correlation-rc``. Their sign-off was not run; the
 release run signs the chosen layout. Class counts are from
 ``scripts/correlation_classes.py``, and every figure below is in
-``excerpts/partition-source.correlation.txt``.
+``excerpts/partition-source.correlation.txt`` (worst paths in ``excerpts/partition-source.worst_paths.txt``).
 
 The classes
 -----------

@@ -35,6 +35,16 @@ data path (85 in release 1.0; total capacitance holds); and the top has
 more own instances than planned (inside its limit). Each figure below
 names the run that made it.
 
+Some mutants of the sign-off's draw stay alive because no port or
+specified register shows them: in the partition, bit 26 of a module count
+(67 million cycles away), the histogram sweep's order, the slot pointer's
+reset value and the ring node's frame capture; in the top, two reset
+values that are written before every read and the partitions' report gate
+during reset. The lockup latch clock after partition 7 is caught only by
+the scan shift bench, an extra bench that does not count at a release.
+The specification's Verification section gives the reason for each, and
+`runs/mutant-survivors.rst` the runs.
+
 ## Targets and results
 
 | Target | Specification | Measured | Run |
