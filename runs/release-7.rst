@@ -44,6 +44,13 @@ correlation record 1's paths, which stay listed with their new figure.
      - pass: partition +1.9, +12.2 and +12.2 ps; top -14.4, -5.2 and
        +5.5 ps (placement, clock tree, global route)
 
+``signoff run --release`` on this run's databases, each in a folder of
+its own: the partition gives SIGNOFF PASS, 29 passed with ``record``
+(``excerpts/release-7.partition_release.txt``). The top's had passed 25
+checks and was still running ``mutants`` and ``drc`` when this record was
+committed (``excerpts/release-7.top_release_partial.txt``), so it is not
+counted here.
+
 Before and after
 ----------------
 

@@ -16,7 +16,9 @@ Release 1.1 is commit `41f1535`, built and signed in release run
 an empty build folder at that commit, at 8 threads. The installed sign-off
 command gives **SIGNOFF PASS** for both levels, `pcc_partition` (28
 passed) and `pcc_top` (29 passed, `levels`, `drc` and `lvs` among them),
-and the project's own checks pass except the two listed below. The commits
+and the project's own checks pass except the two listed below.
+`signoff run --release` passes at the partition (29 passed, `record`
+among them); the top's had not finished when the run was recorded. The commits
 after `41f1535` hold records and documents, and the stage margins set from
 the run, which repair nothing at its slacks (`runs/release-7.rst`). Release 1.1 takes the
 partition whose hit inputs cross the memories as straight wires between
