@@ -62,7 +62,8 @@
       "+test=histogram",
       "+test=resets",
       "+test=resets +start=random +verilator+rand+reset+2",
-      "+test=registers"
+      "+test=registers",
+      "+test=counter_wrap +backdoor_scope=u_module_counter +backdoor_load_0=2380,21,03fffffc03fffff0 +backdoor_load_1=6180,21,fffffffcfffffff0"
     ]
   },
   "spec": "doc/plan.rst",

@@ -817,10 +817,44 @@ def registers_case():
     return case
 
 
+def counter_wrap_case():
+    """Two bursts of hits of one module, each after a quiet spell.
+
+    The run back-door loads the module's counters in the counter memory's model
+    between cycles 2100 and 2500 and between 5900 and 6300, so that the bursts
+    carry them across bit 26 and across 2^32. The model here counts from 0 and
+    the testbench adds the loaded values.
+    """
+    case = Case("counter_wrap", seed=17)
+    rng = case.random
+    case.reset(0, 80)
+    module = 21
+    counts = [model.MODULE_BASE + 2 * module, model.MODULE_BASE + 2 * module + 1]
+    crossings = case.timebase(100, consecutive(3000, 380))
+
+    # Read the cleared counts, then the loaded ones, around each burst
+    case.read(300, [0x0002] + counts)
+    case.read(2500, counts)
+    case.read(4700, counts)
+    case.read(6300, counts)
+
+    # Bursts of 12 crossings, about half of the hits from the loaded module
+    demands = []
+    for start in (3800, 7600):
+        burst = [crossing for crossing in crossings if crossing.open >= start][:12]
+        for crossing in burst:
+            words = random_hits(rng, crossing.number, 20, modules=[module, module, 5, 40], near=0.2)
+            demands.append((crossing, words))
+    case.place(demands)
+    case.length = end_of(crossings)
+    case.read(case.length, MAIN_ADDRESSES + MODULE_ADDRESSES)
+    return case
+
+
 CASES = [workload_case, window_case, deadline_case, drops_case, clusters_case, histogram_case,
          counters_load_case, counters_last_case, reset_start_case, reset_traffic_case,
          reset_transfer_case, reset_ring_case, reset_counter_case, reset_long_case, reset_sweep_case,
-         registers_case]
+         registers_case, counter_wrap_case]
 
 
 def main():

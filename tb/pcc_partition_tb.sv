@@ -33,6 +33,7 @@ module pcc_partition_tb;
   localparam int XCNT_CYCLES = 38;
   localparam int HIST_CYCLES = 40;
   localparam int COUNT_SETTLE_CYCLES = 6;
+  localparam int LOAD_GUARD_CYCLES = 50;
 
   // Modules of the counters_load case
   localparam int FREQUENT = 5;
@@ -302,6 +303,109 @@ module pcc_partition_tb;
         if (module_hit_cycles[module_number][index] <= last) count++;
     end
     return count;
+  endfunction
+
+  // Back-door loads of the module counter memory
+  // The memory's model takes +backdoor_load_K=CYCLE,WORD,DATA and writes DATA into WORD at the falling edge after
+  // clk_core edge CYCLE, counted from the start. The bench reads the same plusargs, so every count of module WORD
+  // read after that edge must be DATA plus the module's hits since.
+  typedef struct {
+    longint cycle;
+    int module_number;
+    logic [63:0] data;
+  } load_t;
+  load_t loads [$];
+
+  function automatic void read_loads();
+    string text;
+    string scope;
+    load_t load;
+    for (int number = 0; $value$plusargs($sformatf("backdoor_load_%0d=%%s", number), text); number++) begin
+      if ($sscanf(text, "%d,%d,%h", load.cycle, load.module_number, load.data) != 3
+          || load.module_number < 0 || load.module_number > 63) begin
+        fail($sformatf("back-door load %0d unreadable: %s", number, text));
+        continue;
+      end
+      loads.push_back(load);
+      $display("back-door load %0d: module %0d, hits %h and clusters %h after clk_core edge %0d", number,
+               load.module_number, load.data[31:0], load.data[63:32], load.cycle);
+    end
+    if (loads.size() > 0 && !$value$plusargs("backdoor_scope=%s", scope))
+      fail("back-door loads given without +backdoor_scope, so the memory model loads nothing");
+  endfunction
+
+  function automatic longint load_at(int index);
+    return loads[index].cycle - case_base;
+  endfunction
+
+  // Expected count of a module counter read, from the model's count that starts at 0
+  function automatic logic [31:0] loaded_count(logic [15:0] address, logic [31:0] count);
+    int module_number;
+    bit clusters;
+    logic [31:0] value;
+    module_number = int'((address - ADDRESS_MODULE) >> 1);
+    clusters = address[0];
+    value = count;
+    foreach (loads[index]) begin
+      if (loads[index].module_number != module_number) continue;
+      if (load_at(index) >= ring_sent_cycle && load_at(index) <= ring_answer_cycle)
+        fail($sformatf("read of %h sent at %0d and answered at %0d spans back-door load %0d", address,
+                       ring_sent_cycle, ring_answer_cycle, index));
+      if (load_at(index) < ring_sent_cycle)
+        value = (clusters ? loads[index].data[63:32] : loads[index].data[31:0]) + count
+                - 32'(count_until(module_number, clusters, load_at(index)));
+    end
+    return value;
+  endfunction
+
+  // Keep hits away from the loads, and report how far the hits carried each loaded count
+  function automatic void check_loads();
+    int module_number;
+    longint segment_end;
+    longint hits;
+    longint low_bits;
+    logic [31:0] start;
+    logic [32:0] total;
+    bit wrapped;
+    string kind;
+    string notes;
+    wrapped = 1'b0;
+    foreach (loads[index]) begin
+      module_number = loads[index].module_number;
+      foreach (module_hit_cycles[module_number][hit])
+        if (module_hit_cycles[module_number][hit] >= load_at(index) - LOAD_GUARD_CYCLES
+            && module_hit_cycles[module_number][hit] <= load_at(index) + LOAD_GUARD_CYCLES)
+          fail($sformatf("hit of module %0d at cycle %0d, within %0d cycles of back-door load %0d at %0d",
+                         module_number, module_hit_cycles[module_number][hit], LOAD_GUARD_CYCLES, index,
+                         load_at(index)));
+
+      // Hits from this load up to the next load of the same word
+      segment_end = case_now;
+      for (int later = index + 1; later < loads.size(); later++)
+        if (loads[later].module_number == module_number) begin
+          segment_end = load_at(later);
+          break;
+        end
+      for (int clusters = 0; clusters < 2; clusters++) begin
+        start = clusters ? loads[index].data[63:32] : loads[index].data[31:0];
+        hits = count_until(module_number, 1'(clusters), segment_end)
+               - count_until(module_number, 1'(clusters), load_at(index));
+        total = 33'(start) + 33'(hits);
+        low_bits = longint'(start[25:0]) + hits;
+        wrapped |= total[32];
+        if (clusters) kind = "clusters";
+        else kind = "hits";
+        notes = "";
+        if (low_bits >= 64'd1 << 26) notes = {notes, ", carried into bit 26"};
+        if (total[32]) notes = {notes, ", wrapped"};
+        $display("back-door load %0d at cycle %0d: module %0d %s %h + %0d = %h%s", index, load_at(index),
+                 module_number, kind, start, hits, total[31:0], notes);
+        if (test_name == "counter_wrap" && low_bits < 64'd1 << 26)
+          fail($sformatf("module %0d %s loaded with %h took %0d hits and never carried into bit 26",
+                         module_number, kind, start, hits));
+      end
+    end
+    if (test_name == "counter_wrap" && !wrapped) fail("no loaded count wrapped at 2^32");
   endfunction
 
   // Expected outputs
@@ -744,6 +848,11 @@ module pcc_partition_tb;
       end
 
       ring_read(address, got_status, got);
+      if (module_address(address) && loads.size() > 0) begin
+        value = loaded_count(address, value);
+        $display("read of %h at cycle %0d: status %0d data %h, expected %h", address, ring_sent_cycle, got_status,
+                 got, value);
+      end
       if (got_status != status || (status == STATUS_DONE && got !== value))
         fail($sformatf("read of %h gave status %0d data %h, model %0d data %h", address, got_status,
                        got, status, value));
@@ -752,9 +861,9 @@ module pcc_partition_tb;
       if (cycle >= stim_end && got_status == STATUS_DONE) begin
         totals[address] = longint'(got);
         if (module_address(address)) begin
-          if (address[0] && longint'(got) != longint'(module_cluster_cycles[(address - ADDRESS_MODULE) >> 1].size()))
+          if (address[0] && got !== loaded_count(address, 32'(module_cluster_cycles[(address - ADDRESS_MODULE) >> 1].size())))
             fail($sformatf("MODULE_CLUSTERS %h differs from the cluster starts seen", address));
-          if (!address[0] && longint'(got) != longint'(module_hit_cycles[(address - ADDRESS_MODULE) >> 1].size()))
+          if (!address[0] && got !== loaded_count(address, 32'(module_hit_cycles[(address - ADDRESS_MODULE) >> 1].size())))
             fail($sformatf("MODULE_HITS %h differs from the hits seen", address));
         end
       end
@@ -1251,6 +1360,7 @@ module pcc_partition_tb;
     if (xcnt_lines[xcnt_index][43:12] != END_CYCLE) fail($sformatf("xcnt event %0d never seen", xcnt_index));
     if (hist_lines[hist_index][63:32] != END_CYCLE) fail($sformatf("hist event %0d never seen", hist_index));
     ring_flush("at the end of the case");
+    if (loads.size() > 0) check_loads();
     $display("case %s done at cycle %0d: %0d hits, %0d crossing counts, %0d bins checked, %0d failures",
              name, case_now, out_index, xcnt_index, hist_index, failures);
   endtask
@@ -1278,11 +1388,17 @@ module pcc_partition_tb;
                        "reset_long", "reset_sweep"};
       end
       "registers": cases = '{"registers"};
+      "counter_wrap": cases = '{"counter_wrap"};
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
       end
     endcase
+
+    // Give counter_wrap the back-door loads that carry its counts across bit 26 and 2^32
+    read_loads();
+    if (test_name == "counter_wrap" && loads.size() == 0)
+      fail("counter_wrap needs back-door loads of the module counter memory (+backdoor_scope, +backdoor_load_0)");
     $display("test %s: clk_core %0.3f ns, clk_ring %0.1f ns, %0d cases", test_name, core_period_ns,
              RING_PERIOD_NS, cases.size());
 
