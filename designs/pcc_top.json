@@ -73,7 +73,9 @@
       "+test=resets",
       "+test=latency",
       "+test=busy +core_per_ring=16",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+3"
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=busy +ring_offset_ns=7.7013 +scan_shift +verilator+rand+reset+1",
+      "+test=busy +ring_offset_ns=13.1197 +scan_shift +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2,6 +2,8 @@
 """Citadel-PCC top cases"""
 
 import argparse
+import copy
+import dataclasses
 import random
 import sys
 import time
@@ -30,7 +32,7 @@ STATUS_ANY = 0xF
 SIGNATURE_BASIS = 0x811C9DC5
 CHECK_CYCLES = 256
 RESET_CYCLES = 71
-CARE_AFTER_RESET = 3
+RESET_REACH_EDGES = 3
 RING_BOUND = 2000
 RING_SPACING = 600
 RING_LOOKBACK = 100
@@ -171,7 +173,6 @@ class Epoch:
     def core_reset(self, fall, length=RESET_CYCLES):
         self.add(fall, OP_CORE_RESET, a=0)
         self.add(fall + length, OP_CORE_RESET, a=1)
-        self.care_off.append((fall, fall + CARE_AFTER_RESET))
 
     def ring_reset(self, fall, length=RESET_CYCLES):
         self.add(fall, OP_RING_RESET, a=0)
@@ -206,6 +207,15 @@ def simulate(epoch):
     probes = defaultdict(list)
     recent_hits = [deque(maxlen=8192) for _ in range(PARTITIONS)]
     bins_seen = 0
+    running_on = None
+    running_on_end = 0
+    open_requests = deque()
+
+    # Compare the three cycles from each core reset's fall on by themselves
+    window_checks = set()
+    for cycle, events in epoch.events.items():
+        if any(event["op"] == OP_CORE_RESET and not event["a"] for event in events):
+            window_checks.update((cycle - 1, cycle + RESET_REACH_EDGES - 1))
 
     # Ring requests and the cycles at which their answers are sampled
     for cycle in sorted(epoch.events):
@@ -240,15 +250,26 @@ def simulate(epoch):
             care = bool(care_changes[cycle])
             lines.append(event_line(cycle, OP_CARE, a=int(care)))
 
-        # Outputs of this cycle
-        outputs = model.step(bench_pins(bench, cycle, events, lines))
+        # Outputs of this cycle. A core reset reaches the logic at the third edge after the pin falls, so
+        # until then the pins show what a copy of the model without the reset gives.
+        pins = bench_pins(bench, cycle, events, lines)
+        if not pins.rst_core_n and model.pin_high:
+            running_on = copy.deepcopy(model)
+            running_on_end = cycle + RESET_REACH_EDGES - 1
+        outputs = model.step(pins)
+        source = model
+        if running_on is not None:
+            source = running_on
+            outputs = running_on.step(dataclasses.replace(pins, rst_core_n=1))
+            if cycle == running_on_end:
+                running_on = None
         if care:
             signatures = fold_outputs(signatures, outputs)
         for partition in range(PARTITIONS):
             if outputs.hit_out_valid >> partition & 1:
                 recent_hits[partition].append((cycle, module_of(outputs.hit_out_data[partition])))
         if outputs.ro_valid and outputs.ro_sop:
-            lines.append(("packet", cycle, model.packets[-1]))
+            lines.append(("packet", cycle, source.packets[-1]))
         elif outputs.ro_valid and not outputs.ro_eop:
             bins_seen += 1
             if bins_seen % BIN_SAMPLE == 0:
@@ -263,14 +284,24 @@ def simulate(epoch):
                 status, _ = model.write_register(event["unit"], event["a"], event["b"])
                 request = next(r for r in requests if r["event"] is event)
                 request["write_status"] = status
+            if event["op"] == OP_RING:
+                open_requests.append(next(r for r in requests if r["event"] is event))
+
+        # Note a core reset of the addressed node anywhere in a request's window
+        while open_requests and open_requests[0]["cycle"] + RING_BOUND < cycle:
+            open_requests.popleft()
+        for request in open_requests:
+            node = request["event"]["unit"]
+            if node <= PARTITIONS and model.node_in_reset(node):
+                request["cut"] = True
         for request, kind in probes.pop(cycle, []):
             if kind != "hits":
                 sample(request, kind)
             else:
                 request["hits"] = [list(recent_hits[p]) for p in range(PARTITIONS)]
-        if cycle % CHECK_CYCLES == 0 or cycle == epoch.end:
-            lines.append(event_line(cycle, OP_CHECK, a=last_check // CHECK_CYCLES, b=signatures[0],
-                                    c=signatures[1], d=signatures[2] << 32))
+        if cycle % CHECK_CYCLES == 0 or cycle == epoch.end or cycle in window_checks:
+            lines.append(event_line(cycle, OP_CHECK, b=signatures[0], c=signatures[1],
+                                    d=(signatures[2] << 32) | (last_check + 1)))
             signatures = [SIGNATURE_BASIS] * 3
             last_check = cycle
     for request in requests:
@@ -356,6 +387,8 @@ def expectation(request):
     # A node's ring side sees the end of its core reset a few ring cycles late
     late = [request["lookback"]] if request["lookback"] is not None else []
     samples = request["samples"]
+    # A core reset of the node during the request may answer it with status 1
+    late += [STATUS_ERROR] * request.get("cut", False)
     if request["write"]:
         statuses = [request["write_status"]] + [s for s, _, _ in samples if s is not None] + late
         return combine(statuses), 0, 0
@@ -476,8 +509,8 @@ def run_timebase():
 def run_nibble():
     epoch = Epoch("nibble", 10 ** 7)
     t0 = prologue(epoch, nibble_orbits_m1=1, chip_id=0x3C)
-    fall = deadline(t0, 0, orbit=4) + 41 + 100
-    epoch.end = fall + RESET_CYCLES + 300
+    fall = deadline(t0, 0, orbit=4) + 41 + 110
+    epoch.end = fall + RING_BOUND + 300
     epoch.traffic(1, "all", Traffic(MODE_STREAM, seed=0x3000, module_mask=15, rowcol_mask=15, lag=5))
     epoch.add(t0, OP_BC0)
 
@@ -491,7 +524,9 @@ def run_nibble():
     epoch.ring(phase0(t0, 2400, orbit=2), 3, 0x0016)
     epoch.ring(phase0(t0, 2600, orbit=2), 3, 0x0015)
 
-    # Core reset in the middle of a packet
+    # Core reset in the middle of a packet, with the bins of partitions 0 and 1 in the two cycles after the
+    # pin falls and a read of node 0 in flight
+    epoch.ring(fall - 40, 0, 0x0000)
     epoch.core_reset(fall)
     return [epoch]
 
@@ -652,9 +687,15 @@ def run_resets():
     first.ring(rise + 5500, 5, 0x0010)
     first.add(deadline(rise + 40, 1) + 60, OP_SAME_START)
 
-    # Core resets in each cycle around the first crossing count after a restart
+    # Core resets in each cycle around the first crossing count after a restart, two of them with a read in
+    # flight that reaches its node during the reset. The frame to node 3 takes three more hops than the one
+    # to node 0, so it starts earlier.
+    reads_in_flight = {30: (3, 90), 35: (0, 40)}
     fall = deadline(rise + 40, 400) + 30
     for offset in range(30, 42):
+        if offset in reads_in_flight:
+            node, lead = reads_in_flight[offset]
+            first.ring(fall - lead, node, 0x0000)
         first.core_reset(fall)
         rise = fall + RESET_CYCLES
         first.add(rise + 4, OP_BC0)
@@ -700,7 +741,7 @@ def run_latency():
 
 def run_busy():
     t0 = 400
-    epoch = Epoch("busy", t0 + CROSSING_CYCLES * 1400)
+    epoch = Epoch("busy", t0 + CROSSING_CYCLES * 2900)
 
     # Every hit is of module 40 until the bench moves the load. The bench drops words on its own, so the
     # run compares nothing with the model.

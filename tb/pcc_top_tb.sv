@@ -7,10 +7,12 @@ module pcc_top_tb;
 
   // Clocks
   real  core_period_ns;
+  real  ring_offset_ns;
   int   core_per_ring;
   logic clk_core = 1'b0;
   logic clk_ring = 1'b0;
   bit   core_clock_enable = 1'b1;
+  bit   clocks_running = 1'b0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 1.134;
@@ -21,15 +23,19 @@ module pcc_top_tb;
       core_period_ns = RING_PERIOD_NS / core_per_ring;
       $display("clk_core at %0.4f ns, %0d cycles in each clk_ring cycle", core_period_ns, core_per_ring);
     end
+    wait (clocks_running);
     forever begin
       #(core_period_ns / 2.0);
       if (core_clock_enable || clk_core) clk_core = ~clk_core;
     end
   end
 
-  // Start the ring clock off the core grid so that no two edges ever meet.
+  // Start the ring clock off the core grid so that no two edges ever meet. An offset that is not a whole
+  // picosecond keeps every ring edge off the 1.134 ns and 1.25 ns grids for good.
   initial begin
-    #0.3171;
+    if (!$value$plusargs("ring_offset_ns=%f", ring_offset_ns)) ring_offset_ns = 0.3171;
+    wait (clocks_running);
+    #(ring_offset_ns);
     forever #(RING_PERIOD_NS / 2.0) clk_ring = ~clk_ring;
   end
 
@@ -64,6 +70,9 @@ module pcc_top_tb;
   logic         ring_rsp_valid;
   logic [1:0]   ring_rsp_status;
   logic [31:0]  ring_rsp_rdata;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
   pcc_top dut (
@@ -95,11 +104,134 @@ module pcc_top_tb;
     .ring_rsp_valid        (ring_rsp_valid),
     .ring_rsp_status       (ring_rsp_status),
     .ring_rsp_rdata        (ring_rsp_rdata),
-    .scan_en               (1'b0),
-    .scan_mode             (1'b0),
-    .scan_in               (8'h00),
+    .scan_en               (scan_en),
+    .scan_mode             (scan_mode),
+    .scan_in               (scan_in),
     .scan_out              (scan_out)
   );
+
+  // Scan shift
+  // With +scan_shift the run first shifts every chain on both clocks at 100 MHz from time zero, both clocks
+  // starting low so that every lockup latch is open before the first sample. In the RTL each chain ends in
+  // the latch after partition 7, which passes that partition's constant 0, so scan_out must read 0 from
+  // the first sample on. The latches after partitions 0 to 6 drive only the next partition's scan_in,
+  // which the partition's RTL does not read, so no port shows them.
+  // A stitched netlist ends each chain in the top's own flip-flops, whose contents keep scan_out changing
+  // while they shift out. No RTL latch can change its output once it has been open, so a change after the
+  // first cycles marks a stitched netlist, and only what a netlist can show is checked there.
+  bit         scan_phase = 1'b0;
+  logic [7:0] shift_in [SHIFT_CYCLES];
+  logic [7:0] shift_high [SHIFT_CYCLES];
+  logic [7:0] shift_low [SHIFT_CYCLES];
+  logic [7:0] shift_start;
+
+  initial begin
+    if ($test$plusargs("scan_shift")) begin
+      scan_phase = 1'b1;
+      scan_mode = 1'b1;
+      scan_en = 1'b1;
+      scan_shift_test();
+      scan_mode = 1'b0;
+      scan_en = 1'b0;
+      scan_in = '0;
+      #(SHIFT_PERIOD_NS / 4.0);
+      scan_phase = 1'b0;
+    end
+    clocks_running = 1'b1;
+  end
+
+  task automatic scan_shift_test();
+    logic [7:0] changed = '0;
+    int unsigned samples = 0;
+    int unsigned wrong = 0;
+
+    // Shift a random pattern into every chain, sampling scan_out in the middle of each half period
+    $display("scan shift: scan_mode = scan_en = 1, %0d cycles on both clocks at 100 MHz from time zero", SHIFT_CYCLES);
+    shift_in[0] = 8'($urandom);
+    scan_in = shift_in[0];
+    #(SHIFT_PERIOD_NS / 4.0);
+    shift_start = scan_out;
+    for (int n = 0; n < SHIFT_CYCLES; n++) begin
+      #(SHIFT_PERIOD_NS / 4.0);
+      clk_core = 1'b1;
+      clk_ring = 1'b1;
+      #(SHIFT_PERIOD_NS / 4.0);
+      shift_high[n] = scan_out;
+      #(SHIFT_PERIOD_NS / 4.0);
+      clk_core = 1'b0;
+      clk_ring = 1'b0;
+      #(SHIFT_PERIOD_NS / 10.0);
+      if (n + 1 < SHIFT_CYCLES) begin
+        shift_in[n + 1] = 8'($urandom);
+        scan_in = shift_in[n + 1];
+      end
+      #(SHIFT_PERIOD_NS * 0.15);
+      shift_low[n] = scan_out;
+    end
+
+    // Decide whether the chains are stitched
+    for (int n = SHIFT_SETTLE_CYCLES; n < SHIFT_CYCLES; n++)
+      changed |= (shift_high[n] ^ shift_low[n - 1]) | (shift_low[n] ^ shift_high[n]);
+
+    // Compare the RTL's chains with 0 from time zero
+    if (changed == 0) begin
+      for (int n = -1; n < SHIFT_CYCLES; n++)
+        for (int half = 0; half < 2; half++) begin
+          logic [7:0] value;
+          real        at;
+          if (n < 0 && half == 1) continue;
+          value = (n < 0) ? shift_start : (half == 0) ? shift_high[n] : shift_low[n];
+          at = (n < 0) ? SHIFT_PERIOD_NS / 4.0 : SHIFT_PERIOD_NS * (n + 0.75 + 0.5 * half);
+          samples++;
+          for (int k = 0; k < 8; k++)
+            if (value[k] !== RTL_SCAN_OUT[k]) begin
+              wrong++;
+              fail($sformatf("scan shift %0.1f ns: scan_out[%0d] = %b with its clock %0d, the RTL's chain ends in %b",
+                             at, k, value[k], (n >= 0 && half == 0), RTL_SCAN_OUT[k]));
+            end
+        end
+      $display("scan shift: scan_out never changed after cycle %0d, so the chains are the RTL's; %0d of %0d samples of 8 chains differ from it",
+               SHIFT_SETTLE_CYCLES, wrong, samples);
+      return;
+    end
+
+    // Check that each stitched chain shifts, then settles or carries scan_in
+    $display("scan shift: scan_out changes after cycle %0d, so the chains are stitched", SHIFT_SETTLE_CYCLES);
+    for (int k = 0; k < 8; k++) begin
+      int last_change = 0;
+      int delay = -1;
+      bit inverted = 1'b0;
+      if (!changed[k]) begin
+        fail($sformatf("scan shift: chain %0d stays at %b while the other chains shift", k, shift_high[0][k]));
+        continue;
+      end
+      for (int n = 1; n < SHIFT_CYCLES; n++)
+        if (shift_high[n][k] != shift_high[n - 1][k]) last_change = n;
+      if (SHIFT_CYCLES - last_change >= SHIFT_TAIL_CYCLES) begin
+        $display("scan shift: chain %0d settles at %b after %0d cycles; scan_in does not reach scan_out, so its length and polarity are not checked",
+                 k, shift_high[SHIFT_CYCLES - 1][k], last_change);
+        continue;
+      end
+
+      // Look for scan_in at scan_out with one fixed delay and polarity
+      for (int d = 0; d <= SHIFT_CYCLES - SHIFT_TAIL_CYCLES && delay < 0; d++) begin
+        bit flip = shift_high[d][k] ^ shift_in[0][k];
+        bit same = 1'b1;
+        for (int n = d; n < SHIFT_CYCLES && same; n++)
+          same = (shift_high[n][k] == (shift_in[n - d][k] ^ flip));
+        if (same) begin
+          delay = d;
+          inverted = flip;
+        end
+      end
+      if (delay < 0)
+        fail($sformatf("scan shift: chain %0d still changes in cycle %0d of %0d and does not carry scan_in", k, last_change,
+                       SHIFT_CYCLES));
+      else
+        $display("scan shift: chain %0d carries scan_in through %0d flip-flops, %s", k, delay + 1,
+                 inverted ? "inverted" : "not inverted");
+    end
+  endtask
 
   // Run selection
   string test_name;
@@ -321,10 +453,7 @@ module pcc_top_tb;
 
   // Follow the readout packets
   task automatic watch_readout();
-    if (!ro_valid) begin
-      if (ro_sop || ro_eop) fail($sformatf("cycle %0d: ro_sop or ro_eop without ro_valid", cycle));
-      return;
-    end
+    if (!ro_valid) return;
     if (ro_sop) begin
       if (packet_open) fail($sformatf("cycle %0d: new packet after %0d words of the last", cycle, packet_words));
       if (ro_eop) fail($sformatf("cycle %0d: ro_sop and ro_eop together", cycle));
@@ -429,11 +558,7 @@ module pcc_top_tb;
         end else begin
           timebase_running = 1'b0;
           timebase_generation++;
-          for (int p = 0; p < 8; p++) begin
-            last_hit_known[p] = 1'b0;
-            first_hit_seen[p] = 1'b0;
-          end
-          packet_open = 1'b0;
+          for (int p = 0; p < 8; p++) last_hit_known[p] = 1'b0;
           $display("cycle %0d: core reset asserted", cycle);
         end
       end
@@ -457,14 +582,14 @@ module pcc_top_tb;
       end
       OP_CHECK: begin
         if (hit_signature != e.b)
-          fail($sformatf("cycle %0d: hit_out signature %08h, model %08h (since cycle %0d)",
-                         cycle, hit_signature, e.b, e.a * 256));
+          fail($sformatf("cycle %0d: hit_out signature %08h, model %08h (cycles %0d to %0d)",
+                         cycle, hit_signature, e.b, e.d[31:0], cycle));
         if (lumi_signature != e.c)
-          fail($sformatf("cycle %0d: lumi signature %08h, model %08h (since cycle %0d)",
-                         cycle, lumi_signature, e.c, e.a * 256));
+          fail($sformatf("cycle %0d: lumi signature %08h, model %08h (cycles %0d to %0d)",
+                         cycle, lumi_signature, e.c, e.d[31:0], cycle));
         if (readout_signature != e.d[63:32])
-          fail($sformatf("cycle %0d: readout signature %08h, model %08h (since cycle %0d)",
-                         cycle, readout_signature, e.d[63:32], e.a * 256));
+          fail($sformatf("cycle %0d: readout signature %08h, model %08h (cycles %0d to %0d)",
+                         cycle, readout_signature, e.d[63:32], e.d[31:0], cycle));
         hit_signature = SIGNATURE_BASIS;
         lumi_signature = SIGNATURE_BASIS;
         readout_signature = SIGNATURE_BASIS;
@@ -531,13 +656,27 @@ module pcc_top_tb;
     endcase
   endtask
 
+  // Outputs marked valid only must be 0 without their valid
+  task automatic check_valid_only();
+    if (!lumi_valid && (lumi_bx != 0 || lumi_clusters != 0 || lumi_truncated))
+      fail($sformatf("cycle %0d: lumi_bx %0d lumi_clusters %0d lumi_truncated %0d without lumi_valid",
+                     cycle, lumi_bx, lumi_clusters, lumi_truncated));
+    if (!ro_valid && (ro_sop || ro_eop || ro_data != 0))
+      fail($sformatf("cycle %0d: ro_sop %0d ro_eop %0d ro_data %08h without ro_valid", cycle, ro_sop, ro_eop, ro_data));
+    for (int p = 0; p < 8; p++)
+      if (!hit_out_valid[p] && (hit_out_data[64*p +: 64] != 0 || hit_out_cluster_start[p]))
+        fail($sformatf("cycle %0d: partition %0d hit_out_data %016h cluster_start %0d without hit_out_valid",
+                       cycle, p, hit_out_data[64*p +: 64], hit_out_cluster_start[p]));
+  endtask
+
   // Core cycle
   always @(negedge clk_core) begin
     logic [7:0]   valid_override;
     logic [511:0] data_override;
     int unsigned  last;
 
-    if (event_count != 0) begin
+    core_fall_units = now_units();
+    if (event_count != 0 && !scan_phase) begin
       // Hold both resets once the ring is idle, then start the next epoch
       if (epoch_pending) begin
         ttc_bc0 <= 1'b0;
@@ -566,13 +705,24 @@ module pcc_top_tb;
         for (int i = event_index; i < last; i++)
           if (event_at(i).op == OP_CARE) care = event_at(i).a[0];
 
-        // Compare the outputs
+        // Compare the outputs. Until the third edge after rst_core_n falls the pipelines run on, and the
+        // signatures hold those cycles too.
         if (rst_core_n) core_edges_in_reset = 0;
         else core_edges_in_reset++;
         if (core_edges_in_reset >= RESET_GRACE_EDGES
             && (hit_out_valid != 0 || hit_out_data != 0 || hit_out_cluster_start != 0 || lumi_valid || lumi_bx != 0
                 || lumi_clusters != 0 || lumi_truncated || ro_valid || ro_sop || ro_eop || ro_data != 0))
           fail($sformatf("cycle %0d: a core output is not 0 in a core reset", cycle));
+        if (core_edges_in_reset == RESET_GRACE_EDGES) begin
+          if (packet_open)
+            $display("cycle %0d: packet %08h cut by the core reset after %0d words", cycle, packet_header, packet_words);
+          packet_open = 1'b0;
+          for (int p = 0; p < 8; p++) begin
+            last_hit_known[p] = 1'b0;
+            first_hit_seen[p] = 1'b0;
+          end
+        end
+        check_valid_only();
         if (care) fold_outputs();
         watch_hits();
         watch_module();
@@ -635,48 +785,109 @@ module pcc_top_tb;
     ring_cycle <= ring_cycle + 1;
     if (!rst_ring_n) ring_edges_since_release <= 0;
     else if (ring_edges_since_release < 1000) ring_edges_since_release <= ring_edges_since_release + 1;
-    if (rst_ring_n) ring_edges_in_reset <= 0;
+    if (rst_ring_n || scan_phase) ring_edges_in_reset <= 0;
     else if (ring_edges_in_reset < 1000) ring_edges_in_reset <= ring_edges_in_reset + 1;
   end
 
-  // Core cycle at each ring edge and at each take
+  // Core cycle and time at each ring edge, and the core cycle of each take
   int unsigned ring_edge_cycle;
+  int unsigned ring_edge_count;
   int unsigned ring_take_cycle;
+  int unsigned ring_take_edge;
+  real         ring_take_phase;
+  bit          ring_take_seen;
+  longint      core_fall_units;
+  longint      ring_edge_units;
+  longint      ring_edge_fall_units;
+
+  // Take $realtime into a real first. Scaled in one expression, Verilator 5.046 gave it in whole nanoseconds.
+  function automatic longint now_units();
+    real now = $realtime;
+    return longint'(now * UNITS_PER_NS);
+  endfunction
 
   always @(posedge clk_ring) begin
     ring_edge_cycle = cycle;
-    if (ring_req_valid && ring_req_ready) ring_take_cycle = cycle;
+    ring_edge_count++;
+    ring_edge_units = now_units();
+    ring_edge_fall_units = core_fall_units;
+    ring_take_seen = ring_req_valid && ring_req_ready;
+    if (ring_take_seen) begin
+      ring_take_cycle = cycle;
+      ring_take_edge = ring_edge_count;
+      ring_take_phase = real'(ring_edge_units - ring_edge_fall_units) / real'(core_period_units());
+    end
   end
 
+  // Master handshake
+  // ring_req_ready falls at the take of a request that sends a frame and rises at the edge that launches
+  // its answer. A request taken while a late frame is out is answered at the next edge with status 1 and
+  // leaves ready at 1. A core reset changes none of this, so it is checked in every ring cycle outside a
+  // ring reset, from the cycle before the fifth edge after its release.
+  bit ring_frame_out;
+  bit ring_judged = 1'b0;
+
   always @(negedge clk_ring) begin
-    if (ring_req_ready && !rst_ring_n)
-      fail($sformatf("ring cycle %0d: ring_req_ready during a ring reset", ring_cycle));
-    if (ring_req_ready && rst_ring_n && ring_edges_since_release < 4)
-      fail($sformatf("ring cycle %0d: ring_req_ready before the fifth edge after the ring reset", ring_cycle));
-    if (ring_rsp_valid) begin
-      if (!ring_outstanding) begin
-        fail($sformatf("ring cycle %0d: answer with status %0d data %08h to no request",
+    if (!ring_judged || !rst_ring_n || ring_edges_since_release < 4) begin
+      ring_frame_out = 1'b0;
+    end else begin
+      if (!ring_rsp_valid && (ring_rsp_status != 0 || ring_rsp_rdata != 0))
+        fail($sformatf("ring cycle %0d: ring_rsp_status %0d ring_rsp_rdata %08h without ring_rsp_valid",
                        ring_cycle, ring_rsp_status, ring_rsp_rdata));
-      end else begin
-        ring_outstanding = 1'b0;
-        ring_answered = 1'b1;
-        ring_answer_status = ring_rsp_status;
-        ring_answer_data = ring_rsp_rdata;
-        ring_answer_cycle = ring_cycle;
-        ring_answer_core_cycle = cycle;
-        if (!rst_ring_n) begin
-          ring_late_answers++;
-          $display("ring cycle %0d: answer %0d edges after the ring reset pin fell", ring_cycle, ring_edges_in_reset);
+      if (ring_take_seen) begin
+        if (ring_req_ready && !(ring_rsp_valid && ring_rsp_status == 2'd1))
+          fail($sformatf("ring cycle %0d: ring_req_ready still 1 after a take with no answer", ring_cycle));
+        ring_frame_out = !ring_req_ready;
+      end else if (ring_frame_out) begin
+        if (ring_rsp_valid) begin
+          ring_frame_out = 1'b0;
+          if (!ring_req_ready) fail($sformatf("ring cycle %0d: ring_req_ready still 0 with the answer", ring_cycle));
+        end else if (ring_req_ready) begin
+          fail($sformatf("ring cycle %0d: ring_req_ready rose before the answer", ring_cycle));
         end
+      end else if (!ring_req_ready) begin
+        fail($sformatf("ring cycle %0d: ring_req_ready is 0 with no request out%s", ring_cycle,
+                       rst_core_n ? "" : " in a core reset"));
       end
     end
+  end
 
-    if (!rst_ring_n && ring_edges_in_reset >= RESET_GRACE_EDGES
-        && (ring_rsp_valid || ring_rsp_status != 0 || ring_rsp_rdata != 0))
-      fail($sformatf("ring cycle %0d: a ring output is not 0 in a ring reset", ring_cycle));
+  // Ring answers
+  // Judge them only once a ring reset has acted, because a netlist leaves the shift's data in the
+  // master's registers, as a random start does, until the third edge of the reset.
+  always @(negedge clk_ring) begin
+    if (scan_phase) ring_judged = 1'b0;
+    else if (!rst_ring_n && ring_edges_in_reset >= RESET_GRACE_EDGES) ring_judged = 1'b1;
+    if (ring_judged) begin
+      if (ring_req_ready && !rst_ring_n)
+        fail($sformatf("ring cycle %0d: ring_req_ready during a ring reset", ring_cycle));
+      if (ring_req_ready && rst_ring_n && ring_edges_since_release < 4)
+        fail($sformatf("ring cycle %0d: ring_req_ready before the fifth edge after the ring reset", ring_cycle));
+      if (ring_rsp_valid) begin
+        if (!ring_outstanding) begin
+          fail($sformatf("ring cycle %0d: answer with status %0d data %08h to no request",
+                         ring_cycle, ring_rsp_status, ring_rsp_rdata));
+        end else begin
+          ring_outstanding = 1'b0;
+          ring_answered = 1'b1;
+          ring_answer_status = ring_rsp_status;
+          ring_answer_data = ring_rsp_rdata;
+          ring_answer_cycle = ring_cycle;
+          ring_answer_core_cycle = cycle;
+          if (!rst_ring_n) begin
+            ring_late_answers++;
+            $display("ring cycle %0d: answer %0d edges after the ring reset pin fell", ring_cycle, ring_edges_in_reset);
+          end
+        end
+      end
 
-    // Take no answer from the third edge of a ring reset on
-    if (!rst_ring_n && ring_edges_in_reset >= RESET_GRACE_EDGES) ring_outstanding = 1'b0;
+      if (!rst_ring_n && ring_edges_in_reset >= RESET_GRACE_EDGES
+          && (ring_rsp_valid || ring_rsp_status != 0 || ring_rsp_rdata != 0))
+        fail($sformatf("ring cycle %0d: a ring output is not 0 in a ring reset", ring_cycle));
+
+      // Take no answer from the third edge of a ring reset on
+      if (!rst_ring_n && ring_edges_in_reset >= RESET_GRACE_EDGES) ring_outstanding = 1'b0;
+    end
   end
 
   // Send one request and wait for its answer, pulsing a reset some cycles after the take
@@ -995,7 +1206,55 @@ module pcc_top_tb;
     ok = 1'b1;
   endtask
 
-  // Read a module counter of LIMIT_MODULE with the first free cycle at r + 64 + shift
+  // Core cycle at the ring edge m edges after the last one, and that edge's phase in its core cycle
+  function automatic int cycle_at_edge(input int m);
+    longint lead;
+    if (core_per_ring > 0) return int'(ring_edge_cycle) + core_per_ring * m;
+    lead = ring_edge_units - ring_edge_fall_units + longint'(m) * RING_PERIOD_UNITS;
+    return int'(ring_edge_cycle) + int'(lead / core_period_units());
+  endfunction
+
+  function automatic real phase_at_edge(input int m);
+    longint lead = ring_edge_units - ring_edge_fall_units + longint'(m) * RING_PERIOD_UNITS;
+    return real'(lead % core_period_units()) / real'(core_period_units());
+  endfunction
+
+  // The clock generator waits half a period rounded to the time precision
+  function automatic longint core_period_units();
+    return 2 * longint'(core_period_ns / 2.0 * UNITS_PER_NS);
+  endfunction
+
+  // Present a request at the negedge before the given ring edge
+  task automatic wait_for_edge(input int unsigned edge_index);
+    while (ring_edge_count + 1 < edge_index) @(negedge clk_ring);
+  endtask
+
+  // Arrival of reads at each partition's counter, in core cycles after the take, by the take's phase
+  real calibration_phase [8][LIMIT_CALIBRATION_READS];
+  int  calibration_offset [8][LIMIT_CALIBRATION_READS];
+  int  calibration_low [8];
+  int  calibration_high [8];
+
+  // The synchronizer adds one cycle from some phase on, so the reads taken at lower and higher phases
+  // bound the arrival at any phase. Where the calibration saw one arrival only, the other one may lie on
+  // either side of it.
+  function automatic int arrival_low(input int p, input real edge_phase);
+    int low = calibration_low[p] - (calibration_high[p] == calibration_low[p]);
+    for (int i = 0; i < LIMIT_CALIBRATION_READS; i++)
+      if (calibration_phase[p][i] <= edge_phase && calibration_offset[p][i] > low) low = calibration_offset[p][i];
+    return low;
+  endfunction
+
+  function automatic int arrival_high(input int p, input real edge_phase);
+    int high = calibration_high[p] + (calibration_high[p] == calibration_low[p]);
+    for (int i = 0; i < LIMIT_CALIBRATION_READS; i++)
+      if (calibration_phase[p][i] >= edge_phase && calibration_offset[p][i] < high) high = calibration_offset[p][i];
+    return high;
+  endfunction
+
+  // Read a module counter of LIMIT_MODULE with the first free cycle at r + 64 + shift. With free-running
+  // clocks r is known only within the arrival window at the take's phase, so a read free by the window's
+  // first cycle + 64 must be served and one free after its last cycle + 64 must answer busy.
   task automatic limit_read(input int p, input int offset, input int shift);
     bit answered;
     logic [1:0] status;
@@ -1003,25 +1262,41 @@ module pcc_top_tb;
     int unsigned delay;
     int start;
     int take = -1;
+    int unsigned take_edge = 0;
     int words = 0;
     int gap_crossing = 0;
+    int low = offset;
+    int high = offset;
+    int most_words = (core_per_ring > 0) ? 2 : LIMIT_DROP_WORDS;
+    bit served;
+    string free_at;
 
-    // Find a take edge whose gap falls on a crossing that has not been sent yet
+    // Find a take edge whose gap falls on a crossing that has not been sent yet, at a phase with one
+    // known arrival cycle if there is one
     start = int'(cycle) - int'(phase);
-    for (int m = 2; m < LIMIT_PLAN_EDGES && take < 0; m++) begin
-      int edge_cycle = int'(ring_edge_cycle) + core_per_ring * m;
-      for (int e = 1; e <= 2 && take < 0; e++) begin
-        // The last e words of crossing x are dropped, so its hits leave a gap from d + 25 - e
-        int deadline = edge_cycle + offset + LIMIT_WAIT_CYCLES + shift - 25 + e;
-        int x;
-        if ((deadline - start) % 22 != 0) continue;
-        x = int'(crossing) + (deadline - start) / 22 - 15;
-        if (start + 22 * (x + int'(traffic[p].lag) - int'(crossing)) + 22 - e <= int'(cycle) + 2) continue;
-        take = edge_cycle;
-        words = e;
-        gap_crossing = x;
+    for (int exact = 1; exact >= 0 && take < 0; exact--)
+      for (int m = 2; m < LIMIT_PLAN_EDGES && take < 0; m++) begin
+        int edge_cycle = cycle_at_edge(m);
+        int target;
+        if (core_per_ring == 0) begin
+          low = arrival_low(p, phase_at_edge(m));
+          high = arrival_high(p, phase_at_edge(m));
+          if (exact && low != high) continue;
+        end
+        target = edge_cycle + ((shift <= 0) ? low : high) + LIMIT_WAIT_CYCLES + shift;
+        for (int e = 1; e <= most_words && take < 0; e++) begin
+          // The last e words of crossing x are dropped, so its hits leave a gap from d + 25 - e
+          int deadline = target - 25 + e;
+          int x;
+          if ((deadline - start) % 22 != 0) continue;
+          x = int'(crossing) + (deadline - start) / 22 - 15;
+          if (start + 22 * (x + int'(traffic[p].lag) - int'(crossing)) + 22 - e <= int'(cycle) + 2) continue;
+          take = edge_cycle;
+          take_edge = ring_edge_count + m;
+          words = e;
+          gap_crossing = x;
+        end
       end
-    end
     if (take < 0) begin
       fail($sformatf("ring cycle %0d: no take edge found for partition %0d", ring_cycle, p));
       return;
@@ -1030,7 +1305,7 @@ module pcc_top_tb;
     drop_words[p] = words;
 
     // Take the request at the planned edge
-    while (int'(ring_edge_cycle) + core_per_ring < take) @(negedge clk_ring);
+    wait_for_edge(take_edge);
     ring_transfer(1'b0, 4'(p + 1), 16'h0100 + 16'(2 * LIMIT_MODULE), 32'h0, NO_RESET, 1'b0,
                   answered, status, rdata, delay);
     drop_words[p] = 0;
@@ -1041,17 +1316,92 @@ module pcc_top_tb;
     end
 
     // Served up to r + 64, busy after
+    served = answered && status == 0 && rdata == module_hits[p];
+    if (core_per_ring > 0) free_at = $sformatf("r + %0d", LIMIT_WAIT_CYCLES + shift);
+    else if (low == high) free_at = $sformatf("r + %0d (r = take + %0d)", LIMIT_WAIT_CYCLES + shift, low);
+    else if (shift <= 0) free_at = $sformatf("r + %0d or less (r = take + %0d to %0d)", LIMIT_WAIT_CYCLES + shift, low, high);
+    else free_at = $sformatf("r + %0d or more (r = take + %0d to %0d)", LIMIT_WAIT_CYCLES + shift, low, high);
     if (shift <= 0) begin
-      if (!answered || status != 0 || rdata != module_hits[p])
-        fail($sformatf("ring cycle %0d: partition %0d read free at r + %0d answered %0d status %0d data %0d, expected 0 and %0d",
-                       ring_cycle, p, LIMIT_WAIT_CYCLES + shift, answered, status, rdata, module_hits[p]));
+      if (!served)
+        fail($sformatf("ring cycle %0d: partition %0d read free at %s answered %0d status %0d data %0d, expected 0 and %0d",
+                       ring_cycle, p, free_at, answered, status, rdata, module_hits[p]));
     end else begin
       if (!answered || status != 2 || rdata != 0)
-        fail($sformatf("ring cycle %0d: partition %0d read free at r + %0d answered %0d status %0d data %0d, expected busy",
-                       ring_cycle, p, LIMIT_WAIT_CYCLES + shift, answered, status, rdata));
+        fail($sformatf("ring cycle %0d: partition %0d read free at %s answered %0d status %0d data %0d, expected busy",
+                       ring_cycle, p, free_at, answered, status, rdata));
     end
-    $display("ring cycle %0d: partition %0d read with its first free cycle at r + %0d: status %0d data %0d",
-             ring_cycle, p, LIMIT_WAIT_CYCLES + shift, status, rdata);
+    if (core_per_ring > 0)
+      $display("ring cycle %0d: partition %0d read with its first free cycle at %s: status %0d data %0d",
+               ring_cycle, p, free_at, status, rdata);
+    else
+      $display("ring cycle %0d: partition %0d read taken at edge phase %0.3f with its first free cycle at %s: status %0d data %0d",
+               ring_cycle, p, ring_take_phase, free_at, status, rdata);
+  endtask
+
+  // Measure at which core cycle after the take reads reach a partition's counter, over the phases
+  task automatic limit_window(input int p, output bit ok);
+    bit answered;
+    logic [1:0] status;
+    logic [31:0] rdata;
+    int unsigned delay;
+    int unsigned served;
+    int low;
+    int high;
+
+    // Every hit is of the read's module, so each read is served in the cycle after it arrives. Take the
+    // reads at edges spread over the core cycle.
+    ok = 1'b0;
+    calibration_low[p] = 1 << 30;
+    calibration_high[p] = -(1 << 30);
+    for (int i = 0; i < LIMIT_CALIBRATION_READS; i++) begin
+      int m = 2;
+      int unsigned take_edge;
+      while (m < LIMIT_PLAN_EDGES && int'($floor(phase_at_edge(m) * LIMIT_CALIBRATION_READS)) != i) m++;
+      take_edge = ring_edge_count + m;
+      wait_for_edge(take_edge);
+      ring_transfer(1'b0, 4'(p + 1), 16'h0100 + 16'(2 * LIMIT_MODULE), 32'h0, NO_RESET, 1'b0,
+                    answered, status, rdata, delay);
+      served = cycle_of_count(p, rdata);
+      if (!answered || status != 0 || served == 0 || ring_take_edge != take_edge) begin
+        fail($sformatf("ring cycle %0d: calibration read of partition %0d at edge %0d, planned %0d, answered %0d status %0d data %0d",
+                       ring_cycle, p, ring_take_edge, take_edge, answered, status, rdata));
+        return;
+      end
+      calibration_phase[p][i] = ring_take_phase;
+      calibration_offset[p][i] = int'(served) - 1 - int'(ring_take_cycle);
+      if (calibration_offset[p][i] < calibration_low[p]) calibration_low[p] = calibration_offset[p][i];
+      if (calibration_offset[p][i] > calibration_high[p]) calibration_high[p] = calibration_offset[p][i];
+      $display("ring cycle %0d: partition %0d read taken at edge phase %0.3f arrives %0d core cycles after the take",
+               ring_cycle, p, ring_take_phase, calibration_offset[p][i]);
+    end
+
+    // A two-stage synchronizer moves the arrival by one core cycle at most
+    if (calibration_high[p] - calibration_low[p] > 1) begin
+      fail($sformatf("ring cycle %0d: partition %0d reads arrive from %0d to %0d cycles after the take",
+                     ring_cycle, p, calibration_low[p], calibration_high[p]));
+      return;
+    end
+    for (int i = 0; i < LIMIT_CALIBRATION_READS; i++)
+      for (int j = 0; j < LIMIT_CALIBRATION_READS; j++)
+        if (calibration_phase[p][i] < calibration_phase[p][j] && calibration_offset[p][i] > calibration_offset[p][j]) begin
+          fail($sformatf("ring cycle %0d: partition %0d reads arrive later at phase %0.3f than at %0.3f",
+                         ring_cycle, p, calibration_phase[p][i], calibration_phase[p][j]));
+          return;
+        end
+
+    // The cluster count must match a cycle of the window at the take's phase
+    ring_transfer(1'b0, 4'(p + 1), 16'h0101 + 16'(2 * LIMIT_MODULE), 32'h0, NO_RESET, 1'b0,
+                  answered, status, rdata, delay);
+    low = arrival_low(p, ring_take_phase);
+    high = arrival_high(p, ring_take_phase);
+    if (!answered || status != 0 || rdata < clusters_at(p, ring_take_cycle + low + 1)
+        || rdata > clusters_at(p, ring_take_cycle + high + 1))
+      fail($sformatf("ring cycle %0d: partition %0d module %0d clusters status %0d data %0d, %0d to %0d in the window",
+                     ring_cycle, p, LIMIT_MODULE, status, rdata, clusters_at(p, ring_take_cycle + low + 1),
+                     clusters_at(p, ring_take_cycle + high + 1)));
+    $display("ring cycle %0d: partition %0d counter reads arrive %0d to %0d core cycles after the take",
+             ring_cycle, p, calibration_low[p], calibration_high[p]);
+    ok = 1'b1;
   endtask
 
   // Busy limit of module counter reads under a full load
@@ -1060,13 +1410,14 @@ module pcc_top_tb;
     bit ok [8];
     int unsigned switched;
 
-    if (core_per_ring == 0) begin
-      fail("the busy limit test needs +core_per_ring");
-      return;
-    end
-
     // Calibrate each partition while every hit is of LIMIT_MODULE
-    for (int p = 0; p < 8; p++) limit_calibrate(p, offset[p], ok[p]);
+    if (core_per_ring > 0) begin
+      for (int p = 0; p < 8; p++) limit_calibrate(p, offset[p], ok[p]);
+    end else begin
+      $display("ring cycle %0d: busy limit at clk_core %0.3f ns against clk_ring %0.1f ns, ring clock offset %0.4f ns",
+               ring_cycle, core_period_ns, RING_PERIOD_NS, ring_offset_ns);
+      for (int p = 0; p < 8; p++) limit_window(p, ok[p]);
+    end
 
     // Move the load to modules 0 to 31 and let LIMIT_MODULE drain
     for (int p = 0; p < 8; p++) begin
@@ -1077,11 +1428,14 @@ module pcc_top_tb;
     while (cycle < switched + 22 * LIMIT_SETTLE_CROSSINGS) @(negedge clk_ring);
     $display("ring cycle %0d: load moved off module %0d", ring_cycle, LIMIT_MODULE);
 
-    // Put the first free cycle just before, at and just after the limit
-    for (int p = 0; p < 8; p++) begin
-      if (!ok[p]) continue;
-      for (int shift = -1; shift <= 1; shift++) limit_read(p, offset[p], shift);
-    end
+    // Put the first free cycle just before, at and just after the limit. The locked clocks of
+    // +core_per_ring make r a fixed number of cycles after the take, so that run alone tests r + 63, r + 64
+    // and r + 65 at every read; free-running clocks do so only where the take's phase fixes r.
+    for (int pass = 0; pass < ((core_per_ring > 0) ? 1 : LIMIT_PASSES); pass++)
+      for (int p = 0; p < 8; p++) begin
+        if (!ok[p]) continue;
+        for (int shift = -1; shift <= 1; shift++) limit_read(p, offset[p], shift);
+      end
     $display("ring cycle %0d: busy limit test done", ring_cycle);
   endtask
 

@@ -38,7 +38,21 @@ package pcc_top_tb_pkg;
   localparam logic [5:0] LIMIT_MODULE = 6'd40;
   localparam int LIMIT_SETTLE_CROSSINGS = 18;
   localparam int LIMIT_PLAN_EDGES = 40;
+  localparam int LIMIT_CALIBRATION_READS = 6;
+  localparam int LIMIT_PASSES = 2;
+  localparam int LIMIT_DROP_WORDS = 8;
   localparam int HIT_HISTORY = 4096;
+
+  // Times in units of 0.1 ps, the bench's time precision
+  localparam real UNITS_PER_NS = 10000.0;
+  localparam longint RING_PERIOD_UNITS = 200000;
+
+  // Scan shift at 100 MHz
+  localparam int SHIFT_CYCLES = 1024;
+  localparam int SHIFT_SETTLE_CYCLES = 2;
+  localparam int SHIFT_TAIL_CYCLES = 256;
+  localparam real SHIFT_PERIOD_NS = 10.0;
+  localparam logic [7:0] RTL_SCAN_OUT = 8'h00;
 
   // Event codes
   localparam logic [7:0] OP_TRAFFIC = 8'h01;
