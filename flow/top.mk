@@ -42,10 +42,10 @@ PCC_FLOORPLAN_INPUTS_top = $(PCC_ROOT)/flow/top/floorplan.mk $(PCC_ROOT)/flow/to
 	$(PCC_ROOT)/flow/scan_swap.tcl $(PCC_ROOT)/flow/top_pins.tcl $(PCC_ROOT)/flow/top_rows.tcl \
 	$(PCC_ROOT)/flow/top_regions.tcl $(PCC_ROOT)/flow/top_pdn.tcl
 PCC_PLACE_INPUTS_top = $(PCC_ROOT)/flow/top/place.mk $(PCC_ROOT)/flow/top_global_place.tcl $(PCC_ROOT)/flow/top_scan_stitch.tcl $(PCC_ROOT)/flow/top_port_buffers.tcl $(PCC_ROOT)/flow/top_test_nets.tcl \
-	$(PCC_ROOT)/flow/top_release.tcl $(PCC_ROOT)/flow/place_connect.tcl
+	$(PCC_ROOT)/flow/top_release.tcl $(PCC_ROOT)/flow/top_detail_place.tcl $(PCC_ROOT)/flow/top_clock_spine.tcl $(PCC_ROOT)/flow/place_connect.tcl
 PCC_CTS_INPUTS_top = $(PCC_ROOT)/flow/top/cts.mk $(PCC_ROOT)/flow/top_cts_setup.tcl $(PCC_ROOT)/flow/top_cts_repair.tcl $(PCC_ROOT)/flow/top_clock_spine.tcl $(PCC_ROOT)/flow/top_clock_offsets.tcl $(PCC_ROOT)/flow/top_clock_balance.tcl $(PCC_ROOT)/flow/top_boundary_hold.tcl
 PCC_GRT_INPUTS_top = $(PCC_ROOT)/flow/top/route.mk $(PCC_ROOT)/flow/top_ttc_channel.tcl $(PCC_ROOT)/flow/top_grt_pre.tcl $(PCC_ROOT)/flow/top_grt_post.tcl $(PCC_ROOT)/flow/top_boundary_hold.tcl
-PCC_GDS_top = $(wildcard $(PCC_RESULTS_partition)/6_final.gds)
+PCC_GDS_top = $(PCC_RESULTS_partition)/6_final.gds
 PCC_FINAL_INPUTS_top = $(PCC_ROOT)/flow/top/final.mk $(PCC_ROOT)/flow/top_final_rc.tcl $(PCC_GDS_top)
 
 .PHONY: top-tech top-views top-synth top-floorplan top-place top-report top-early top-cts top-grt top-route top-eco top-final
@@ -103,12 +103,11 @@ top-route: top-grt
 # repaired to 30% inside its limit, since routing again moves a long net's
 # slew by up to 30%: at 10% (a trial on run top-route-6) one net came back
 # at 328.6 ps against 320, and at 20% (run top-route-6's own ECO) another
-# at 332.9 ps. Hold is repaired to 20 ps: at 10 ps, routing again left
-# release run 4 at +3.1 ps in sign-off, and flat timing read the boundary
-# paths out of the partitions 1 to 6 ps worse than the partition's views
-# (-1.5 ps at FF).
+# at 332.9 ps. Hold is repaired to 14 ps, the gap between the top's own
+# sign-off hold and flat timing's plus what routing again takes (specification,
+# Wire parasitics and stage margins).
 PCC_ECO_RUN_top = run RUN_SCRIPT=$(PCC_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	PCC_ECO_PRE_TCL=$(PCC_ROOT)/flow/top_eco_pre.tcl PCC_ECO_SLEW_MARGIN=30 PCC_ECO_CAP_MARGIN=10 PCC_ECO_HOLD_MARGIN=20
+	PCC_ECO_PRE_TCL=$(PCC_ROOT)/flow/top_eco_pre.tcl PCC_ECO_SLEW_MARGIN=30 PCC_ECO_CAP_MARGIN=10 PCC_ECO_HOLD_MARGIN=14
 PCC_ECO_INPUTS_top = $(PCC_ROOT)/flow/eco.tcl $(PCC_ROOT)/flow/top_eco_pre.tcl $(PCC_ROOT)/flow/top_clock_balance.tcl $(PCC_ROOT)/flow/top_clock_spine.tcl
 top-eco: top-route
 	$(call pcc_stage,top,$(PCC_TOP_STAGE)eco,$(PCC_ECO_RUN_top),$(PCC_ECO_INPUTS_top),$(PCC_STAMPS)/top.$(PCC_TOP_STAGE)route,$(PCC_RESULTS_top)/5_4_eco.odb)

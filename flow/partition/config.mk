@@ -7,12 +7,9 @@ export DESIGN_NAME = pcc_partition
 export DESIGN_NICKNAME = pcc_partition
 
 # design
-# The RTL's file list stands in designs/pcc_partition.json. Until it exists,
-# a port-accurate stub under build/flow/stub stands in for it.
 PCC_RTL_LIST = $(PCC_ROOT)/designs/pcc_partition.json
-PCC_STUB_FILES = $(PCC_BUILD)/stub/pcc_cells.sv $(PCC_BUILD)/stub/pcc_partition.sv
-export VERILOG_FILES = $(if $(wildcard $(PCC_RTL_LIST)),$(shell $(PYTHON_EXE) -c 'import json, sys; \
-	print(" ".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["files"]))' $(PCC_RTL_LIST) $(PCC_ROOT)),$(PCC_STUB_FILES))
+export VERILOG_FILES = $(shell $(PYTHON_EXE) -c 'import json, sys; \
+	print(" ".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["files"]))' $(PCC_RTL_LIST) $(PCC_ROOT))
 export SDC_FILE = $(PCC_ROOT)/constraints/pcc_partition_func.sdc
 export ADDITIONAL_LEFS = $(PCC_MACRO_LEFS)
 export ADDITIONAL_LIBS = $(PCC_MACRO_LIBS)
