@@ -418,6 +418,15 @@ above the specification's die area goal of 18,400 um2, which the 52%
 starting utilization sets. Both cannot hold, so the utilization rule and
 the area goal are kept and the outline ratio stays a listed miss.
 
+Turning the memories does not lower the height. Every memory has its signal
+pins as 24 nm M4 squares along its west edge, inside an obstruction that
+covers M1 to M4, and its supply rails are M4 bars across its width. The
+kit's M4 is horizontal and is drawn only in its preferred direction, on its
+track grid and as rectangles. Turned by 90 degrees, the pins would face
+north or south, where no M4 track can enter the obstruction to reach them,
+and the rails would run north to south on M4, beside the grid's vertical M5
+straps, so that no layer of the grid crosses them.
+
 The flow runs west to east. The histogram memories stand at the west end as
 two facing pairs (MY, channel, R0) with 18 um channels. The read-modify-write
 logic is shared by all four memories and sits in the second channel, which
@@ -634,7 +643,16 @@ Each stage carries a setup margin, in ``flow/margins.mk``: the stage's WNS
 less its margin is the flow's estimate of the sign-off WNS, and repair
 after the clock tree and after global route works to the margin (never
 below zero). ``make correlation-margins`` holds every stage to the
-sign-off WNS within 25 ps at both levels. Hold is repaired to 20 ps in the
+sign-off WNS within 25 ps at both levels. The clocks are still ideal at
+placement. The partitions' views then put their own registers at the ideal
+edge and their clock pins ahead of it by their insertion delay, but the
+lockup latches after the partitions, which the clock tree step clocks at
+their partition's pin, would stand at the ideal edge. The top's detailed
+placement therefore clocks them that far ahead too
+(``flow/top_detail_place.tcl``). Without it the stage read the half cycle
+from the latch after partition 7 to the first top flop of its chain 160 ps
+worse than sign-off, which times that path in ``func`` as well, since the
+scan flip-flop's setup check on SI does not depend on SE. Hold is repaired to 20 ps in the
 partition and 10 ps in the top before routing, and the top's hit inputs
 20 ps beyond their budget: with the partitions' clock pins at the end of
 long tree wires, the extraction read them up to 39 ps later than the
@@ -644,16 +662,38 @@ After routing, both levels run an ECO stage (``flow/eco.tcl``,
 ``make partition-eco`` and ``make top-eco``; the top's clock balance and
 hit-input budget come first, from ``flow/top_eco_pre.tcl``). It extracts
 the routed block as the final report does, repairs slew to 30% inside its
-limit and hold to 20 ps against that extraction, with every earlier cell
+limit and hold to its target against that extraction, with every earlier cell
 held in place, and routes again on the new guides. Before routing the
 estimate reads some wires short: the extraction puts a wire's coupling at
 its far end, and the histogram's high-fanout repair nets, which the router
 takes round the congested channel between the memories, reach their far
 sinks through more wire than the estimate's tree (the partition's 24 slew
-pins over the limit in release run 4). Routing again moves hold by a few
-picoseconds (10 ps asked, +3.1 ps signed in release run 4's top), and flat
-timing reads the paths out of the partitions 1 to 6 ps worse than their
-views, so the ECO asks 20 ps. The top's ECO balances the partitions'
+pins over the limit in release run 4).
+
+The ECO's hold target is what must be left once the block is routed again
+and, at the top, once the partitions are timed flat rather than through
+their views. The partition asks 20 ps, as its clock tree and global route
+repairs do, because flat timing reads the paths inside a partition up to
+6 ps worse than its own sign-off. The top's target is the sum of two
+measured gaps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - Measured
+     - Run
+   * - Routing again after the ECO
+     - 6.9 ps (10 ps asked, +3.1 ps signed); 0.8 ps (20 ps asked,
+       +19.2 ps signed)
+     - release runs 4 and 7
+   * - Flat timing below the top's own sign-off hold
+     - 6.1 ps (+13.1 ps against +19.2 ps; flat timing's worst paths run
+       from the hit inputs to the partitions' ``word`` registers)
+     - release run 7
+
+The larger of each, rounded up to a whole picosecond, gives
+7 + 7 = 14 ps, where the top asked 20 ps before release 1.2. The top's ECO balances the partitions'
 clocks again on the extraction, and keeps a trim beside a partition's
 clock pin only where it narrows the spread of the eight pins, since every
 partition's registers add their own 91 ps of spread to it: trims that took

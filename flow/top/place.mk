@@ -5,7 +5,7 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export POST_GLOBAL_PLACE_TCL = $(PCC_ROOT)/flow/top_global_place.tcl
 export PRE_RESIZE_TCL = $(PCC_ROOT)/flow/top_test_nets.tcl
-export PRE_DETAIL_PLACE_TCL = $(PCC_ROOT)/flow/top_release.tcl
+export PRE_DETAIL_PLACE_TCL = $(PCC_ROOT)/flow/top_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PCC_ROOT)/flow/place_connect.tcl
 
 # Repair slew to 40% and capacitance to 20% inside their limits. The final
