@@ -18,7 +18,7 @@ PCC_FLAT_VIEWS ?= $(PCC_CHECK_RESULTS)/pcc_partition/base/views
 PCC_FLAT_PARASITICS ?= extract
 PCC_COUNT_ODB ?= $(PCC_CHECK_RESULTS)/pcc_top/base/6_final.odb
 
-.PHONY: reset-x-rtl reset-x-netlist slvt-share scan-shift scan-path-rtl flat-timing instance-counts
+.PHONY: reset-x-rtl reset-x-netlist slvt-share scan-shift scan-path-rtl flat-timing instance-counts power-count
 
 # reset X, both levels from the RTL
 reset-x-rtl:
@@ -30,6 +30,10 @@ reset-x-netlist:
 	cd $(PCC_ROOT) && scripts/reset_x_check.py --level partition --netlist $(PCC_RESET_X_PARTITION_NETLIST)
 	cd $(PCC_ROOT) && scripts/reset_x_check.py --level top --netlist $(PCC_RESET_X_TOP_NETLIST) \
 	  --partition-netlist $(PCC_RESET_X_PARTITION_NETLIST)
+
+# power with each memory at the requirements' figure, from both sign-off runs
+power-count:
+	cd $(PCC_ROOT) && $(PYTHON_EXE) scripts/power_count.py
 
 # SLVT share of each placed database
 slvt-share:

@@ -116,6 +116,7 @@ collect
 step level-targets make --no-print-directory level-targets
 step correlation-rc make --no-print-directory correlation-rc
 step correlation-margins make --no-print-directory correlation-margins
+step power-count make --no-print-directory power-count
 
 echo "signoff_all: failed steps: ${failures[*]:-none}"
 echo "signoff_all: $passed passed, $failed failed"
