@@ -725,11 +725,12 @@ Verification
 
 The reference models in ``model/`` give every output of a partition and of
 the top cycle by cycle, and write the directed cases in ``tests/cases/``.
-The partition's bench runs nine tests (``workload``, ``window``,
+The partition's bench runs ten tests (``workload``, ``window``,
 ``deadline``, ``counters``, ``drops``, ``clusters``, ``histogram``,
-``resets``, ``registers``) and the top's bench eight (``workload``,
-``timebase``, ``nibble``, ``lumi``, ``ring``, ``resets``, ``latency``,
-``busy``). Each compares its outputs with the model and checks the latency
+``resets``, ``registers``, ``counter_wrap``) and the top's bench eight
+(``workload``, ``timebase``, ``nibble``, ``lumi``, ``ring``, ``resets``,
+``latency``, ``busy``). The top's bench also runs ``busy`` twice at
+free-running clocks, and these two runs first shift the scan chains. Each compares its outputs with the model and checks the latency
 of every crossing, and the design review table names the test for each
 row. Both benches run ``resets`` a second time from a random start state
 (Verilator's ``+verilator+rand+reset+2``). The partition's random-start
@@ -745,9 +746,19 @@ load, with a read in the first cycle after each. The ring outputs are
 judged from the second ``clk_ring`` edge of a ring reset. At the top, every
 core output is 0 from the third rising edge after ``rst_core_n`` falls and
 stays 0 until the restarted timebase sends new data, as the interface's
-Resets section gives. The two cycles before that edge still carry the
-pipelines' data (a luminosity report among them in two of the run's 14
-core resets), which the interface leaves open and no run compares.
+Resets section gives. The reset reaches the logic only at that edge,
+because the synchronizer asserts at once and the distribution register and
+each user's own register add an edge each. The outputs in the cycle in
+which the pin falls and in the two after it are therefore those of a design
+without the reset, and the model gives them from a copy that does not see
+it. Each run compares those three cycles by themselves. In the ``nibble``
+run the reset falls in a packet, with two bins in those cycles and a read
+of node 0 in flight, and in the ``resets`` run two restarts catch a
+luminosity report there and two catch a read on its way to node 3 or
+node 0. The ring keeps running, so ``ring_req_ready`` and the answers must
+follow the master's handshake in every ring cycle outside a ring reset, and
+every output that is defined only with its valid must be 0 without it. A
+read whose node is reset during it may answer with status 0 or 1.
 
 The top's ``busy`` test checks the module counters' busy limit. It runs
 ``clk_core`` at 1.25 ns, exactly 16 cycles in each ``clk_ring`` cycle
@@ -757,7 +768,17 @@ first measures that number for each partition with reads that are served
 at once, then moves the load to other modules and drops one or two hit
 words, so that the first free cycle of the hit stream falls at r + 63,
 r + 64 and r + 65. The first two reads must return the count and the third
-must answer busy. The run says nothing about the limit at 1.134 ns. The
+must answer busy. Only this locked run gives the same r at every take.
+
+Two more runs check the limit at 1.134 ns against the ring's 20 ns, with
+the ring clock started 7.7013 ns and 13.1197 ns after ``clk_core``. There
+r depends on the phase of the take within the core cycle. Six reads per
+partition, served at once and taken at phases spread over the core cycle,
+measure r as a step of one cycle over that phase. Each limit read is then
+taken at a phase where r is known and must be served at r + 63 and r + 64
+and answer busy at r + 65. Where the phase leaves r open, the read must be
+served by the window's first cycle + 64 and answer busy after its last
+cycle + 64. The
 ``ring`` test's time-out read of partition 3 carries write data whose
 upper half looks like a done word, so that a node which passes part of an
 addressed frame on stops the master's time-out count and fails the read.
@@ -774,29 +795,28 @@ while the clock is high, and it shifts 40 cycles on both clocks at
 bench must not reach inside the design. In the mutants' flattened copy the
 latches after partitions 0 to 6 are removed as unused and the latch after
 partition 7 takes a constant 0, so a mutant on a lockup latch shows at a
-port only through the latch's start value before it first opens. The
-top's own bench cannot check ``scan_out`` either, because the sign-off
-command also runs it on the stitched netlists, where ``scan_out`` comes
-from the top's own scan flip-flops.
+port only through the latch's start value before it first opens.
 
-The top also has a scan shift bench, ``tb/pcc_top_shift_tb.sv``, which the
-sign-off configuration lists as an extra bench. It holds ``scan_mode`` and
-``scan_en`` at 1 and both reset pins low, runs both clocks at 100 MHz from
-time zero, both starting low, and drives a random bit into every chain
-after each falling edge for 200 cycles. In the middle of every half period
-it compares ``scan_out`` with the end of each chain as the RTL builds it.
-Partition 7 drives 0, and the latch after it passes that value while its
-clock is low, so every chain must read 0 from the first sample. The bench
-runs from an all-ones start and from random starts with seeds 1, 2 and 8
-(``+verilator+rand+reset+2``), which between them start each latch after
-partition 7 at 1. A latch whose clock is inverted then shows its start
-value in the first half period, and one whose clock is stuck high shows it
-in every sample. The bench sees only those eight latches, and only a fault
-that shows while a latch holds its start value of 1. The latches after
-partitions 0 to 6 and the order of the chains are checked only by
-``make scan-path-rtl``. The bench states a property of the RTL alone, so it
-takes no part in the netlist simulations, and the mutants that it catches
-do not count at a release, where only the top's own bench is judged.
+The top's two free-running ``busy`` runs (``+scan_shift``) first shift
+every chain for 1,024 cycles at 100 MHz, with ``scan_mode`` and ``scan_en``
+at 1, both reset pins low and both clocks starting low, and compare
+``scan_out`` in the middle of every half period. In the RTL every chain
+must read 0 from the first sample at 2.5 ns. One run starts from all ones,
+which starts every latch after partition 7 at 1, so a latch whose clock is
+inverted or stuck high shows its start value. The sign-off command also
+runs these runs on the netlists. On the final top each chain ends in the
+top's own flip-flops, whose contents keep ``scan_out`` changing while they
+shift out. No RTL latch can change its output once it has been open, and
+no RTL mutant can make ``scan_out`` follow ``scan_in``, which the
+partition's RTL does not read. A run in which ``scan_out`` changes after
+the second cycle therefore takes the chains as stitched, and each chain
+must then settle for the last 256 cycles or carry ``scan_in`` with one
+delay and polarity. The netlist simulations run the partitions as their
+RTL, so the length and polarity of a chain are left to ``make scan-shift``.
+The latches after partitions 0 to 6 drive only the next partition's
+``scan_in``, which the partition's RTL does not read, so no port of the
+RTL shows them and a mutant on one changes no output. They and the order
+of the chains are checked only by ``make scan-path-rtl``.
 
 On a stitched top, ``make scan-shift`` checks the same structure in the
 netlist before it shifts. Chain k must leave partition i through
@@ -814,13 +834,6 @@ The mutants that the benches do not catch, and why no test reaches them
    * - Level
      - Mutant
      - Why no test catches it
-   * - partition
-     - bit 26 of a module's hit count stuck at 0 where it enters the
-       counter memory
-     - it shows only after a module has sent 2^26 hits, 67.1 million
-       cycles at one hit a cycle, about two minutes of RTL simulation
-       against 40 s for all of a bench's runs; the counters are read-only,
-       so the ring cannot preset one
    * - partition
      - bit 6 of the histogram sweep address inverted
      - the sweep visits the 256 words in another order, still writes each
@@ -850,6 +863,48 @@ The mutants that the benches do not catch, and why no test reaches them
        the report's crossing are cleared in reset and held between pulses;
        the top reads them only with ``xcnt_valid``, and the partition's
        bench checks both at the partition's ports
+   * - partition (second draw)
+     - the valid bit of the next slot set in every cycle without a
+       boundary instead of at the boundary
+     - the bit is set one boundary early, but it is read only as the
+       closing slot's valid, two slots ahead of the newest, so it differs
+       only when two boundaries fall in consecutive cycles; boundaries
+       come 22 cycles apart, and the first working cycle after a core
+       reset never has one
+   * - partition (second draw)
+     - bit 1 of the drain's boundary age forced to 1 in every cycle
+       without a boundary
+     - the age still reads 1, 2 and 3 in the three cycles after a
+       boundary, and it is read only when a pending slot starts, at a
+       start lag of 1 to 3; a lag of 4 needs boundaries less than 22
+       cycles apart
+   * - top (second draw)
+     - bit 12 of the nibble counter held at 0
+     - it shows only in nibble 4,096, at least 4,096 orbits of 78,408
+       cycles (321 million cycles) after a core reset, and no register
+       presets the counter
+
+The two second-draw partition survivors hold only for boundaries 22 cycles
+apart. With ``bx_start`` in two consecutive cycles, or every 20 cycles,
+each of them changes the hit outputs and the crossing counts, but the
+reference model refuses those inputs and the interface leaves their outcome
+open, so the bench does not drive them.
+
+The partition's ``counter_wrap`` test checks module counts far beyond what
+a run can send, through a back-door load in the simulation model of the
+module counter memory (``tb/macros/fakeregfile_64x64.v``), which the
+sign-off command also uses for the netlist and mutant runs. The run gives
+the load as plusargs: ``+backdoor_scope`` names part of the memory's
+instance path, and each ``+backdoor_load_K=CYCLE,WORD,DATA`` writes the
+64-bit DATA into WORD at the falling clock edge after rising edge CYCLE.
+Without ``+backdoor_scope`` the model loads nothing. The run loads module
+21's counts just below 2^26 and later just below 2^32, each after the
+reset sweep and at least 50 cycles away from that module's hits, so that
+the hits that follow carry the counts across bit 26 and then wrap them at
+2^32. The bench expects every ring read of the module to give the loaded
+value plus the hits sent since, modulo 2^32, and fails when a load cannot
+be read, when a read or a hit meets a load, or when the counts never carry
+into bit 26 or never wrap.
 
 Coverage and RTL freeze
 -----------------------

@@ -19,9 +19,8 @@ Verification section.
      - Test, or why no port shows it
    * - partition 14
      - module counter write data bit 26 stuck at 0
-     - survives
-     - needs 2^26 hits of one module, 67.1 million cycles; the counters
-       are read-only
+     - caught (below)
+     - ``counter_wrap``: a back-door load carries the count across bit 26
    * - partition 15
      - ``sweep_address[6]`` inverted
      - survives
@@ -54,9 +53,8 @@ Verification section.
        the adder's reset
    * - top 21
      - clock of ``scan_lockup_7.u_chain_6`` inverted
-     - caught by the extra bench
-     - ``tb/pcc_top_shift_tb.sv`` from an all-ones start; an extra bench
-       does not count at a release
+     - caught (below)
+     - the top's own ``+scan_shift`` run from an all-ones start
    * - top 92 (control)
      - ``read_ring`` stuck at 0 in ``expire``
      - caught
@@ -131,3 +129,119 @@ Weaknesses that stay: the ``busy`` test locks ``clk_core`` at 1.25 ns and
 says nothing about the limit at 1.134 ns; no run compares the top's outputs
 in the two cycles after ``rst_core_n`` falls; the extra bench sees only the
 latches after partition 7.
+
+Tests for the weaknesses of release 1.1
+---------------------------------------
+
+Release 1.1 listed four weaknesses of its benches. Each has a test now,
+and each test was seen to fail on a scratch copy of the RTL, outside the
+repository, built and run with the sign-off's Verilator command lines.
+
+The partition's ``counter_wrap`` run reaches mutant 14 through a back-door
+load in the module counter memory's model (``fakeregfile_64x64``, given by
+plusargs, described in the specification's Verification section). It loads
+module 21's hit and cluster counts with 2^26 - 16 and 2^26 - 4 after the
+reset sweep and sends 119 hits with 101 cluster starts, then loads
+2^32 - 16 and 2^32 - 4 and sends 126 hits with 107 cluster starts. The ring
+reads give 0x04000067 and 0x04000061 after the first burst and 0x0000006e
+and 0x00000067 after the second. Without its plusargs the model loads
+nothing, and the other ten runs print what they printed before. The run
+takes 0.11 s, and it passed ``gatesim`` on a synthesized partition netlist
+from all four starts.
+
+At the top, the case generator now gives the outputs of the cycle in which
+``rst_core_n`` falls and of the two after it from a model copy that does
+not see the reset, and a signature check closes on each side of those
+three cycles. Every run also checks the ring master's handshake and that
+each valid-only output is 0 without its valid. Two new runs check the busy
+limit at 1.134 ns against the ring's 20 ns, with the ring clock started
+7.7013 ns and 13.1197 ns after ``clk_core``. All 48 limit reads of each run
+were taken at a phase where r is known. The same two runs first shift every
+chain for 1,024 cycles (``+scan_shift``), from an all-ones start and from a
+random start, so that the top's own bench, which a release judges, checks
+the lockup latches after partition 7. The latches after partitions 0 to 6
+drive only the partitions' ``scan_in``, which the partition's RTL does not
+read, so no bench of the RTL can see them and a mutant on one changes no
+output; ``make scan-path-rtl`` checks them.
+
+The failing lines:
+
+.. code-block:: text
+
+   m14        BENCH FAIL counter_wrap: case counter_wrap cycle 4937: read of 012a gave status 0 data 00000067, model 0 data 04000067
+   m14        BENCH FAIL counter_wrap: case counter_wrap cycle 21604: read of 012a gave status 0 data f800006e, model 0 data 0000006e
+   m21        FAIL scan shift 2.5 ns: scan_out[6] = 1 with its clock 0, the RTL's chain ends in 0
+   reset      FAIL cycle 22002: hit_out signature 422ca541, model 9e4f7ac2 (cycles 22000 to 22002)
+   ready      FAIL ring cycle 1252: ring_req_ready is 0 with no request out in a core reset
+   lumi_bx    FAIL cycle 5: lumi_bx 3548 lumi_clusters 0 lumi_truncated 0 without lumi_valid
+   limit 62   FAIL ring cycle 2699: partition 0 read free at r + 64 (r = take + 109) answered 1 status 2 data 0, expected 0 and 27328
+
+"reset" feeds the top's own logic from the distribution register, one
+register short, which the bench of release 1.1 passed. "ready" gates the
+master's ready with the core reset, "lumi_bx" keeps the reported crossing
+between pulses, and "limit 62" is the counters' last wait with bit 0
+inverted, which also fails the locked run. Two stitched stand-ins
+(inverting flip-flop chains after the latches) take the stitched branch of
+the scan test and pass.
+
+The mutants check was run with ``signoff run --only mutants`` on each
+level, each with its own ``--out``, in both draws, on working trees equal
+to the committed benches (the top's before the counter memory's back-door
+was added, which does nothing without its plusargs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, draw
+     - Release 1.1
+     - Now
+   * - partition, all
+     - 27 of 30 (survivors 14, 15, 24)
+     - 28 of 30 (survivors 15, 24; mutant 19 proved to change no output
+       and replaced)
+   * - partition, control
+     - 19 of 20 (survivor 106)
+     - 19 of 20 (survivor 106)
+   * - partition, seed 2, all
+     - 30 of 30
+     - 30 of 30
+   * - partition, seed 2, control
+     - not recorded
+     - 18 of 20 (survivors 90 and 104, the same on release 1.1's benches)
+   * - top, all, by the top's own bench
+     - 26 of 30 (27 with the extra bench)
+     - 27 of 30 (survivors 0, 6, 17)
+   * - top, control
+     - 19 of 20 (survivor 111)
+     - 19 of 20 (survivor 111)
+   * - top, seed 2, all, by the top's own bench
+     - 29 of 30 (30 with the extra bench)
+     - 30 of 30
+   * - top, seed 2, control
+     - 19 of 20 (survivor 100)
+     - 19 of 20 (survivor 100; 103 set aside by the command's scan-mode
+       rule)
+
+The extra bench (``tb/pcc_top_shift_tb.sv``) caught no mutant that the
+top's own bench missed in either draw, so it was removed, which also
+shortens the mutants check in CI. Coverage by the top's own bench alone rose from 99.1% to
+99.8% of lines and from 98.7% to 99.5% of branches. The top's eleven runs
+take 10.6 s one after the other and the partition's eleven 1.25 s.
+
+The partition's seed-2 survivors 90 and 104 change a register only in
+cycles in which nothing reads it, as long as the boundaries come 22 cycles
+apart, the only spacing that the interface defines. Each was applied to a
+scratch copy, and all 11 runs pass on both. A scratch copy that kept the
+design's register beside the mutant's found them equal wherever the
+mutant's is read (90: the closing slot's valid in every cycle of the 11
+runs, 11,791 boundaries; 104: all 31 pending starts, at ages 1 to 3), and
+two SymbiYosys proofs in a scratch folder (abc pdr, not kept) showed the
+same under the 22-cycle spacing, one of them on the drain alone with its
+clock gate replaced by a wire. With ``bx_start`` in two consecutive cycles,
+or every 20 cycles, a scratch bench shows both at the ports, but the
+reference model refuses those inputs and the interface leaves their outcome
+open. The top's seed-2 survivor 100 holds bit 12 of the nibble counter at
+0, which shows only in nibble 4,096, 321 million cycles after a reset.
+
+Not run with these benches before the release run: ``gatesim`` on final
+netlists, ``make scan-path-rtl`` (no RTL changed) and ``make scan-shift``.
