@@ -2,20 +2,19 @@
 
 # A stage's setup WNS less its margin is the flow's estimate of the
 # extracted sign-off WNS. A negative margin means that the stage reads
-# worse than sign-off. The margins are measured on release run 7
-# (make correlation-margins): the partition's placement, clock tree and
-# global route read +146.0, +146.3 and +146.3 ps against +139.1 ps at
-# sign-off, the top's -80.7, +88.5 and +89.3 ps against +78.7 ps. The
-# top's placement reads low because the clocks are still ideal there and the
-# shift path from the lockup latch after partition 7 to the top's first
-# flop, which the flow times at the func period with scan_en free, has only
-# the half cycle after the latch opens; sign-off's func mode holds scan_en
-# at 0. The placement margin decides no repair, and at these slacks the
-# clock tree and global route margins repair nothing either.
+# worse than sign-off. The top's placement margin is measured on run
+# margins-1, the first routed run whose placement stage clocks the lockup
+# latches after the partitions ahead, as the clock tree builds them
+# (flow/top_detail_place.tcl): +102.4 ps at placement against +80.0 ps at
+# sign-off. The other stages did not change, and margins-1 reads them as
+# release run 7 did: the partition's placement, clock tree and global route
+# +146.0, +146.3 and +146.3 ps against +139.1 ps, the top's clock tree and
+# global route +88.5 and +89.3 ps against +80.0 ps (+78.7 ps in release run
+# 7). Each margin is rounded to 5 ps.
 PCC_SETUP_MARGIN_partition_place = 5
 PCC_SETUP_MARGIN_partition_cts = 5
 PCC_SETUP_MARGIN_partition_grt = 5
-PCC_SETUP_MARGIN_top_place = -160
+PCC_SETUP_MARGIN_top_place = 20
 PCC_SETUP_MARGIN_top_cts = 10
 PCC_SETUP_MARGIN_top_grt = 10
 

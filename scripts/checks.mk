@@ -3,9 +3,7 @@
 PCC_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PCC_CHECK_RESULTS = $(PCC_ROOT)/build/flow/results/asap7
 
-# This ORFS release writes 1_2_yosys.v where later ones write 1_synth.v, so
-# either serves.
-pcc_synth_netlist = $(firstword $(wildcard $(PCC_CHECK_RESULTS)/$(1)/base/1_synth.v $(PCC_CHECK_RESULTS)/$(1)/base/1_2_yosys.v) $(PCC_CHECK_RESULTS)/$(1)/base/1_synth.v)
+pcc_synth_netlist = $(PCC_CHECK_RESULTS)/$(1)/base/1_2_yosys.v
 PCC_RESET_X_PARTITION_NETLIST ?= $(call pcc_synth_netlist,pcc_partition)
 PCC_RESET_X_TOP_NETLIST ?= $(call pcc_synth_netlist,pcc_top)
 PCC_SLVT_ODBS ?= $(PCC_CHECK_RESULTS)/pcc_partition/base/3_place.odb $(PCC_CHECK_RESULTS)/pcc_top/base/3_place.odb
