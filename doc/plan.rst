@@ -633,7 +633,7 @@ On the fit run of these values, partition-source-5, 61 of the 1,000 worst
 paths stay outside 5% (worst +22.2% at ``scan_out[0]``, mean absolute
 error 2.12%). On release run 7, whose partition was built from RTL with
 them, 72 stay outside (worst -23.98% at ``word[20]``, mean 2.14%, total
-capacitance +0.95%), against 85 on release run 5. What still limits them
+capacitance +0.70% with the values in use), against 85 on release run 5. What still limits them
 is the wiring below the hit inputs in the logic channels (0.13 to
 0.20 fF/um on the same straight 114 um) and the density of the histogram
 channel, whose multiplexer outputs read 10 to 30 ps slower on the
@@ -693,7 +693,11 @@ measured gaps:
      - release run 7
 
 The larger of each, rounded up to a whole picosecond, gives
-7 + 7 = 14 ps, where the top asked 20 ps before release 1.2. The top's ECO balances the partitions'
+7 + 7 = 14 ps, where the top asked 20 ps before release 1.2. On run
+margins-1 the ECO then added 296 hold buffers instead of 1,488, the top's
+sign-off read +12.3 ps and flat timing +12.5 ps, and the worst path across
+a partition's edge moved from the hit inputs to the histogram data
+(``runs/margins-1.rst``). The top's ECO balances the partitions'
 clocks again on the extraction, and keeps a trim beside a partition's
 clock pin only where it narrows the spread of the eight pins, since every
 partition's registers add their own 91 ps of spread to it: trims that took

@@ -147,7 +147,7 @@ wire, which the guides do not use.
    * - total net capacitance
      - +1.97%
      - +0.79%
-     - +0.95%
+     - +0.70% (first given as +0.95%, the refitted values' line)
 
 The histogram class did not hold what run 4 showed: its error on release
 run 7 is spread over the multiplexer outputs in the channel, each 10 to

@@ -39,7 +39,9 @@ correlation record 1's paths, which stay listed with their new figure.
      - FAIL on the partition outline only, as listed (2.45:1)
    * - correlation record 1
      - FAIL per path, as listed: 72 of 1,000 paths outside 5%, worst
-       -23.98% (``word[20]``); total capacitance +0.95%
+       -23.98% (``word[20]``); total net capacitance +0.70% with the
+       values in use (signal nets +0.83%; this record first gave +0.95%,
+       which is the line of the values refitted on the run)
    * - correlation record 2
      - pass: partition +1.9, +12.2 and +12.2 ps; top -14.4, -5.2 and
        +5.5 ps (placement, clock tree, global route)
@@ -98,7 +100,7 @@ Before and after
      - 72, -23.98% (``word[20]``), 2.14%
    * - Correlation record 1: total net capacitance
      - +1.97%
-     - +0.95%
+     - +0.70% (first given as +0.95%, the refitted values' line)
    * - Mutants (all, control) by the design's own benches
      - partition 27, 19; top 26, 17
      - partition 27, 19; top 26, 19
