@@ -10,10 +10,10 @@ The ports' behaviour cycle by cycle is given in the Citadel-PCC interface
 document, and the reasons behind the design in the Citadel-PCC
 specification.
 
-The clock figures in this guide come from release run 5 (the top's ECO at
-commit ``8d021cd``), and the scan, drop and power figures and the west hit
-pins from release run 7 (commit ``41f1535``); the runs' records are in
-``runs/``. The
+The clock, scan, drop and power figures in this guide come from release
+run 8 (release 1.2, commit ``dc516a7``), and the west hit pins from
+release run 7 (commit ``41f1535``), whose floorplan release run 8 keeps;
+the runs' records are in ``runs/``. The
 supply grid, bump and supply pin tables come from release run 4 (commit
 ``b00f591``); the grid's script did not change after it. The outline and
 pin tables come from run top-route-9 for the top, built at commit
@@ -162,7 +162,7 @@ source. Inside the block, each clock's tree balances the top's
 own registers against the partitions' registers, so the insertion delay that
 you balance your tree to is the spread over all of them.
 
-.. list-table:: Clocks, release run 5, on the flow's extraction
+.. list-table:: Clocks, release run 8, on the flow's extraction
    :header-rows: 1
    :widths: 28 16 16 40
 
@@ -179,28 +179,28 @@ you balance your tree to is the spread over all of them.
      - 10 ns
      - the mode SDC
    * - Insertion at SS, every register
-     - 408.6 to 515.4 ps
-     - 264.7 to 315.6 ps
+     - 408.0 to 498.7 ps
+     - 263.7 to 313.4 ps
      - ``make level-targets``, with OCV derates
    * - Insertion at FF, every register
-     - 260.5 to 338.3 ps
-     - 155.6 to 208.8 ps
+     - 253.5 to 329.4 ps
+     - 155.1 to 207.7 ps
      - ``make level-targets PCC_TARGETS_CORNER=fast``, with OCV derates
    * - Mean register arrival at SS
-     - 461.8 ps
-     - 288.1 ps
+     - 443.1 ps
+     - 285.0 ps
      - sign-off ``clocks`` check
    * - Mean register arrival at FF
-     - 292.1 ps
-     - 170.5 ps
+     - 281.3 ps
+     - 168.6 ps
      - sign-off ``clocks`` check
    * - Pin load at SS
-     - 4.88 fF
-     - 3.11 fF
+     - 3.19 fF
+     - 3.13 fF
      - the Liberty views, pin and wire capacitance of the port's net
    * - Pin load at FF
-     - 5.79 fF
-     - 3.65 fF
+     - 3.73 fF
+     - 3.67 fF
      - the Liberty views, pin and wire capacitance of the port's net
 
 The earliest register is taken at the early analysis and the latest at the
@@ -426,14 +426,14 @@ cycle earlier, and no hold buffers are needed. The latches after partition 7
 stand beside that partition's pins and take its clock, which gives the long
 wire to the first flip-flop of the top's segment more than half a cycle.
 Where the top's own segment changes clock branch, the stitching step adds a
-latch named ``scan_lockup_own_<n>``. In release run 7 it found the RTL's
+latch named ``scan_lockup_own_<n>``. In release run 8 it found the RTL's
 64 latches and needed no others.
 
 The scan flip-flop ``SDFHx1`` has only an inverting output, so a chain with
 an odd number of flip-flops returns its input inverted. The latches add no
 bit to the shift length.
 
-.. list-table:: Scan chains, make scan-shift on release run 7
+.. list-table:: Scan chains, make scan-shift on release run 8
    :header-rows: 1
 
    * - Chain
@@ -602,36 +602,50 @@ supply straps.
      - 0.35%
      - 0.39%
      - the module counter memory, (194.86, 15.02) in the partition
-     - sign-off ``ir``, release run 7 (the same in release run 5)
+     - sign-off ``ir``, release run 8 (the same in release runs 5 and 7)
    * - Top, from the bumps, on the workload
      - 1.9%
      - 1.65%
      - 1.82%
      - in the partitions' middle column
-     - sign-off ``ir`` (signoff 1.6d) on release run 7 (the same in release run 5)
+     - sign-off ``ir`` (signoff 1.6d) on release run 8 (the same in release runs 5 and 7)
 
-.. list-table:: Power at SS on the sustained workload (test workload, mode func)
+The sign-off command adds a fixed figure to each memory's own Liberty
+power, 3 mW for each 256x128 and 2 mW for each dual-port memory, so its
+power counts every memory twice. The requirements count each memory at that
+fixed figure alone. The table gives both. The static drop of the table above
+is computed at the sign-off's higher power, so it is pessimistic against
+the requirement.
+
+.. list-table:: Power at SS on the sustained workload (test workload, mode func), release run 8
    :header-rows: 1
-   :widths: 40 16 44
+   :widths: 36 16 16 32
 
    * - Part
-     - Power (mW)
-     - Made by
-   * - One partition copy
-     - 59.30
-     - sign-off ``power``, release run 7 (the same in release run 5)
-   * - Its nine memories, within that figure
+     - As the requirements count it (mW)
+     - Sign-off ``power`` (mW)
+     - Contents
+   * - One partition's standard cells
+     - 2.93
+     - 2.93
+     - the sign-off's instance table, ``power/instances.tsv``
+   * - Its nine memories
+     - 22.00
      - 56.37
-     - sign-off ``power``, release run 7
-   * - Eight partition copies
-     - 474.42
-     - sign-off ``power`` of the top, each copy at its own run's figure
+     - 4 x 3 mW and 5 x 2 mW; the sign-off adds their Liberty power,
+       34.37 mW
+   * - One partition copy
+     - 24.93
+     - 59.30
+     - the two rows above
    * - The top's own cells
-     - 3.91
-     - sign-off ``power`` on release run 7, the block less the copies
+     - 3.84
+     - 3.84
+     - the top's instance table, less the eight copies
    * - The block
-     - 478.32
-     - sign-off ``power`` (signoff 1.6d) on release run 7
+     - 203.28
+     - 478.25
+     - eight copies and the top's own cells; ``make power-count``
 
 Views and corners
 -----------------

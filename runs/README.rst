@@ -430,6 +430,36 @@ tool's lines, the diagnosis and the fix.
      - 0
      - 22,041
      - 67.6% at the start
+   * - margins-1, top
+     - top with the latches clocked ahead at detailed placement and the ECO's hold at 14 ps, on release run 7's partition rebuilt alike
+     - sign-off: 26 checks passed, stopped in ``drc`` (``levels`` and ``goals`` not reached); flat timing passes
+     - +80.0
+     - 0
+     - +12.3 (sign-off)
+     - 0
+     - not run
+     - 20,849
+     - 67.6% at the start
+   * - release-8, partition
+     - the same partition (release run 8)
+     - sign-off: SIGNOFF PASS, 28 passed; ``--release`` 29 passed
+     - +139.1
+     - 0
+     - +14.8 (sign-off)
+     - 0
+     - 0
+     - 21,424 besides 9 memories
+     - 52.1%
+   * - release-8, top
+     - top of release 1.2 (release run 8)
+     - sign-off: SIGNOFF PASS, 29 passed; flat timing passes; level targets pass at the top
+     - +80.0
+     - 0
+     - +12.3 (sign-off)
+     - 0
+     - 0
+     - 20,849
+     - 67.6% at the start
 
 Records
 -------
@@ -465,3 +495,5 @@ Records
 * ``partition-source.rst``: correlation record 1 at the source of the nets, runs partition-source-1 to -5
 * ``mutant-survivors.rst``: a test or a reason for each mutant that release run 5 left alive
 * ``release-7.rst``: make signoff from an empty build folder at ``41f1535`` (release 1.1); SIGNOFF PASS at both levels
+* ``margins-1.rst``: the top's placement estimate with the latches clocked ahead, the margins set from it, and the ECO's hold target of 14 ps
+* ``release-8.rst``: make signoff from an empty build folder at ``dc516a7`` (release 1.2); SIGNOFF PASS at both levels

@@ -119,6 +119,10 @@ inputs no longer appear among flat timing's worst paths
      - +72.1 ps
      - +70.7 ps
 
+The top's sign-off run passed 26 checks and was stopped in ``drc``, so
+that release run 8 could have the cores; ``drc``, ``levels`` and ``goals``
+were not reached on this run.
+
 The new benches
 ---------------
 

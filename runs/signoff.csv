@@ -16,16 +16,16 @@ pcc_partition,timed_endpoints,14229
 pcc_partition,wire_length_um,140090
 pcc_top,bench_hit_throughput_permille,1000
 pcc_top,bench_window_latency_cycles,7
-pcc_top,cell_area_um2,1444.06
+pcc_top,cell_area_um2,1357.16
 pcc_top,core_area_um2,217963
 pcc_top,die_area_um2,220202
 pcc_top,excepted_endpoints,1816
 pcc_top,exceptions,12
-pcc_top,hold_slack_ns,0.019207
+pcc_top,hold_slack_ns,0.01232
 pcc_top,max_delays_ns,1.134
 pcc_top,period_ns,1.134
-pcc_top,power_mw,478.324
-pcc_top,setup_slack_ns,0.078726
+pcc_top,power_mw,478.26
+pcc_top,setup_slack_ns,0.079973
 pcc_top,synth_cells,6736
 pcc_top,timed_endpoints,10750
-pcc_top,wire_length_um,185346
+pcc_top,wire_length_um,184695

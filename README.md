@@ -9,43 +9,54 @@ cluster counts into a luminosity stream, reads out the per-crossing
 histograms in CRC-32 packets, and masters a daisy-chained register ring.
 Each partition holds 9 SRAM macros, 72 in all.
 
-<img src="runs/images/top_final.png" alt="Routed top, release run 7: eight partitions in a column, the shared logic in the east strip" width="160">
+<img src="runs/images/top_final.png" alt="Routed top, release run 8: eight partitions in a column, the shared logic in the east strip" width="160">
 
-Release 1.1 is commit `41f1535`, built and signed in release run
-`release-7` (`runs/release-7.rst`): `make signoff` in a fresh clone from
+Release 1.2 is commit `dc516a7`, built and signed in release run
+`release-8` (`runs/release-8.rst`): `make signoff` in a fresh clone from
 an empty build folder at that commit, at 8 threads. The installed sign-off
 command gives **SIGNOFF PASS** for both levels, `pcc_partition` (28
 passed) and `pcc_top` (29 passed, `levels`, `drc` and `lvs` among them),
 and the project's own checks pass except the two listed below.
-`signoff run --release` passes at the partition (29 passed, `record`
-among them); the top's had not finished when the run was recorded. The commits
-after `41f1535` hold records and documents, and the stage margins set from
-the run, which repair nothing at its slacks (`runs/release-7.rst`). Release 1.1 takes the
-partition whose hit inputs cross the memories as straight wires between
-the power straps and whose high-fanout nets are split into local groups
-(`runs/partition-source.rst`), with the wire values refitted to it, and
-the benches with tests for the mutants that release 1.0 left alive
-(`runs/mutant-survivors.rst`). Release 1.0 is commit `74888e9`, release
-runs 5 and 6 (`runs/release-5.rst`, `runs/release-6.rst`).
+`signoff run --release` on the same databases passes at the partition
+(29 passed); the top's first run passed 29 checks and was stopped in its
+`routing` check by the machine's out-of-memory killer, since it ran beside
+the plain sign-off, and a second run was still running when this was
+written (`runs/release-8.rst`).
+The stage margins in `flow/margins.mk` are that commit's and were set
+before the run, from run margins-1 (`runs/margins-1.rst`), so the flow's
+defaults are the ones that were signed off. Release 1.2 clocks the lockup
+latches ahead at the top's detailed placement, so that the stage's
+estimate holds within 25 ps of sign-off with a margin of 20 ps instead of
+-160 ps, asks the top's ECO for 14 ps of hold instead of 20 ps (1,378 hold
+buffers instead of 2,570), and takes the benches with tests for release
+1.1's listed weaknesses (`runs/mutant-survivors.rst`). Release 1.1 is
+commit `41f1535`, release run 7 (`runs/release-7.rst`), and release 1.0
+commit `74888e9`, release runs 5 and 6.
 
 Three items of the specification stay open and are listed in
 `signoff/pending`, each with its figure, cause and attempts: the
 partition's outline is 2.45:1 against about 3:1 (the memories fix its
-height, and 3:1 would break the die area goal); 72 of the 1,000 worst
-paths of correlation record 1 stay outside 5% of the extraction by their
-data path (85 in release 1.0; total capacitance holds); and the top has
-more own instances than planned (inside its limit). Each figure below
-names the run that made it.
+height, since a turned memory's pins could not be reached, and 3:1 would
+break the die area goal); 72 of the 1,000 worst paths of correlation
+record 1 stay outside 5% of the extraction by their data path (85 in
+release 1.0; total capacitance holds); and the top has more own instances
+than planned (inside its limit). Each figure below names the run that
+made it.
 
-Some mutants of the sign-off's draw stay alive because no port or
-specified register shows them: in the partition, bit 26 of a module count
-(67 million cycles away), the histogram sweep's order, the slot pointer's
-reset value and the ring node's frame capture; in the top, two reset
-values that are written before every read and the partitions' report gate
-during reset. The lockup latch clock after partition 7 is caught only by
-the scan shift bench, an extra bench that does not count at a release.
-The specification's Verification section gives the reason for each, and
-`runs/mutant-survivors.rst` the runs.
+The sign-off's power counts each memory twice: it adds the requirements'
+3 mW or 2 mW to the memory's own Liberty power. The table gives both
+figures, and the sign-off's static drop, computed at the higher power, is
+pessimistic against the requirement.
+
+Some mutants of the sign-off's draws stay alive because no port or
+specified register shows them: in the partition, the histogram sweep's
+order, the slot pointer's reset value, the ring node's frame capture, and
+in the second draw two slot and drain registers that differ only for
+boundaries closer than 22 cycles; in the top, two reset values that are
+written before every read, the partitions' report gate during reset and,
+in the second draw, bit 12 of the nibble counter (321 million cycles
+away). The specification's Verification section gives the reason for
+each, and `runs/mutant-survivors.rst` the runs.
 
 ## Targets and results
 
@@ -53,28 +64,28 @@ The specification's Verification section gives the reason for each, and
 |---|---|---|---|
 | Hit throughput | 1 hit per cycle per partition (1000 per 1000 cycles) | 1000 (partition and top benches) | `signoff run --only bench`, run `workload` |
 | Window latency | first hit within 7 cycles of the deadline | 7 at the top's east pins (4 without lag) | top bench run `workload` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | release-7 |
-| Setup at SS, partition | 1.134 ns, 35 ps uncertainty, 5% OCV | WNS +139.1 ps at sign-off, every mode and corner (+130.0 in release-5) | release-7 |
-| Hold at FF, partition | 8 ps uncertainty | +14.8 ps at sign-off (+17.0 in release-5) | release-7 |
-| Static IR drop, partition | 0.6% of the 2.5% | 0.35% (VDD) and 0.39% (VSS) | release-7 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, `levels`, `drc`, `lvs`, `ir`, `equiv` and `rtl` among them | release-7 |
-| Setup at SS, top | 1.134 ns | WNS +78.7 ps at sign-off, every mode and corner (+65.6 in release-5) | release-7 |
-| Hold at FF, top | 8 ps uncertainty | +19.2 ps at sign-off, every mode and corner (+14.2 in release-5) | release-7 |
-| Flat timing across the hierarchy | every mode and corner met | pass: setup +72.1 ps at SS, hold +13.1 ps at FF (+42.6 and +9.6 in release-5) | `make flat-timing`, release-7 |
-| Static IR drop, top | 1.9% of the 2.5% | 1.65% (VDD) and 1.82% (VSS) from the bump feed points, sign-off `ir` | release-7 |
-| Power at SS, sustained workload | (recorded) | 478.32 mW for the block, 59.30 mW a partition copy (477.99 and 59.30 in release-5) | sign-off `power`, release-7 |
-| Correlation record 1 | total net capacitance and each of the 1,000 worst setup paths (data path) within 5% of the extraction | total capacitance +0.95%; 72 paths outside 5%, worst -23.98% (`word[20]`), mean error 2.14% (85, -25.84% and 2.87% in release-5; listed) | `make correlation-rc`, release-7 |
-| Correlation record 2 | each stage within 25 ps of sign-off | partition +1.9, +12.2 and +12.2 ps; top -14.4, -5.2 and +5.5 ps (placement, clock tree, global route); with the margins then set from this run +1.9, +2.2, +2.2 and +0.6, -0.2, +0.5 ps | `make correlation-margins`, release-7 |
-| Partition utilization | 52% at the start | 52.1% | `make level-targets`, release-7 |
-| Partition outline | about 3:1 | 2.45:1 (211.3 x 86.4 um), see the specification's Floorplan (listed) | release-7 |
-| Top outline | about 1:2.5, channels at most 10 um | 1:2.50 (296.8 x 742.0 um), channels 5.33 to 5.64 um | `make level-targets`, release-7 |
-| Clock skew and insertion | 113.4 ps and 567 ps on clk_core | partition 79.5 ps, 206.7 to 286.2 ps; top 90.6 ps over its own and the partitions' registers (89.9 ps over the partitions'), 408.1 to 498.7 ps, with OCV derates (106.8 ps and 408.6 to 515.4 ps in release-5) | `make level-targets`, release-7 |
-| Partition size | 25,000 estimated, 50,000 limit | 21,424 cells routed besides the 9 memories (fill apart) | flow report, release-7 |
-| Top's own size | 7,000 synthesized cells planned, 28,000 limit | 22,041 own instances routed, 10,637 of them taps and end caps and 2,570 hold buffers (fill apart) | `make instance-counts`, release-7 |
-| Scan | 7 + 1 chains a partition, threaded through the top | 8 chains shift through the routed top, through the RTL's 64 lockup latches (2,834 to 2,852 cells, 895 on clk_ring) | `make scan-shift`, release-7 |
-| SLVT share | at most 32% of instances | 4.87% partition, 3.49% top (routed) | `make slvt-share`, release-7 |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 27 and 19; top 26 and 19 by its own bench (27 with the scan shift bench) | sign-off `mutants`, release-7 |
-| Coverage | 90% of lines and branches | partition 99.2% and 98.6%, top 99.8% and 99.7% with the scan shift bench | `signoff run --only coverage`, in CI |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed; `--release` 29 passed | release-8 |
+| Setup at SS, partition | 1.134 ns, 35 ps uncertainty, 5% OCV | WNS +139.1 ps at sign-off, every mode and corner (the same in release-7) | release-8 |
+| Hold at FF, partition | 8 ps uncertainty | +14.8 ps at sign-off (the same in release-7) | release-8 |
+| Static IR drop, partition | 0.6% of the 2.5% | 0.35% (VDD) and 0.39% (VSS), at the sign-off's power | release-8 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, `levels`, `drc`, `lvs`, `ir`, `equiv` and `rtl` among them | release-8 |
+| Setup at SS, top | 1.134 ns | WNS +80.0 ps at sign-off, every mode and corner (+78.7 in release-7) | release-8 |
+| Hold at FF, top | 8 ps uncertainty | +12.3 ps at sign-off, every mode and corner (+19.2 in release-7, whose ECO repaired to 20 ps instead of 14) | release-8 |
+| Flat timing across the hierarchy | every mode and corner met | pass: setup +70.7 ps at SS, hold +12.5 ps at FF (+72.1 and +13.1 in release-7) | `make flat-timing`, release-8 |
+| Static IR drop, top | 1.9% of the 2.5% | 1.65% (VDD) and 1.82% (VSS) from the bump feed points, sign-off `ir` at the sign-off's power (pessimistic, see above) | release-8 |
+| Power at SS, sustained workload | each 256x128 at 3 mW and each dual-port memory at 2 mW | 203.28 mW for the block and 24.93 mW a partition copy as the requirements count it; 478.26 mW and 59.30 mW at sign-off, which adds those figures to each memory's own Liberty power (478.32 and 59.30 in release-7) | `make power-count`, sign-off `power`, release-8 |
+| Correlation record 1 | total net capacitance and each of the 1,000 worst setup paths (data path) within 5% of the extraction | total net capacitance +0.70% and signal nets +0.83% with the values in use (+0.95% and +0.99% with values refitted on the run); 72 paths outside 5%, worst -23.98% (`word[20]`), mean error 2.14% (the same in release-7; 85 in release-5; listed) | `make correlation-rc`, release-8 |
+| Correlation record 2 | each stage within 25 ps of sign-off | partition +1.9, +2.2 and +2.2 ps; top +2.4, -1.5 and -0.7 ps (placement, clock tree, global route), with the margins set from run margins-1 before the release run (top placement margin 20 ps, was -160) | `make correlation-margins`, release-8 |
+| Partition utilization | 52% at the start | 52.1% | `make level-targets`, release-8 |
+| Partition outline | about 3:1 | 2.45:1 (211.3 x 86.4 um), see the specification's Floorplan (listed) | release-8 |
+| Top outline | about 1:2.5, channels at most 10 um | 1:2.50 (296.8 x 742.0 um), channels 5.33 to 5.64 um | `make level-targets`, release-8 |
+| Clock skew and insertion | 113.4 ps and 567 ps on clk_core | partition 79.5 ps, 206.7 to 286.2 ps; top 90.7 ps over its own and the partitions' registers (89.8 ps over the partitions'), 408.0 to 498.7 ps, with OCV derates (90.6 ps and 408.1 to 498.7 ps in release-7) | `make level-targets`, release-8 |
+| Partition size | 25,000 estimated, 50,000 limit | 21,424 cells routed besides the 9 memories (fill apart) | flow report, release-8 |
+| Top's own size | 7,000 synthesized cells planned, 28,000 limit | 20,849 own instances routed, 10,637 of them taps and end caps and 1,378 hold buffers (fill apart; 22,041 and 2,570 in release-7) | `make instance-counts`, release-8 |
+| Scan | 7 + 1 chains a partition, threaded through the top | 8 chains shift through the routed top, through the RTL's 64 lockup latches (2,834 to 2,852 cells, 895 on clk_ring) | `make scan-shift`, release-8 |
+| SLVT share | at most 32% of instances | 4.87% partition, 3.61% top (routed) | `make slvt-share`, release-8 |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 28 and 19; top 27 and 19 by its own bench (release-7: 27 and 19; 26 and 19) | sign-off `mutants`, release-8 |
+| Coverage | 90% of lines and branches | partition 99.2% and 98.6%, top 99.8% and 99.5% by its own bench | `signoff run --only coverage`, in CI |
 
 ## Using it
 
@@ -92,6 +103,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make top-clock-offsets PCC_OFFSET_RUN=NAME` | measures on a finished top how much later extraction puts each partition's clock than the clock tree step's estimate, and writes `flow/top_clock_offsets.tcl` for the balance |
 | `make scan-shift`, `make scan-path-rtl`, `make reset-x-rtl`, `make reset-x-netlist`, `make slvt-share` | scan shift through every chain, the lockup latches between the partition copies in the RTL, the four-state reset simulation, the SLVT share |
 | `make flat-timing` | the whole hierarchy in sta, every mode and corner, each copy with its own parasitics |
+| `make power-count` | power with each memory at the requirements' 3 mW or 2 mW, from both levels' sign-off instance tables, beside the sign-off's figure |
 | `make level-targets` | utilization, outline, channels, clock skew and insertion delay at each level, at SS or at the corner that `PCC_TARGETS_CORNER` names |
 | `make correlation-rc`, `make correlation-margins` | the two correlation records |
 | `make cases` | the directed test cases, from the reference models |
