@@ -452,7 +452,7 @@ tool's lines, the diagnosis and the fix.
      - 52.1%
    * - release-8, top
      - top of release 1.2 (release run 8)
-     - sign-off: SIGNOFF PASS, 29 passed; flat timing passes; level targets pass at the top
+     - sign-off: SIGNOFF PASS, 29 passed; ``--release`` 30 passed; flat timing passes; level targets pass at the top
      - +80.0
      - 0
      - +12.3 (sign-off)

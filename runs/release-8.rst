@@ -53,9 +53,9 @@ of its own, ran to the end at both levels: the partition gives SIGNOFF PASS, 29 
 beside the plain sign-off of the top, passed 29 checks and ended in ERROR on
 ``routing``: the kernel's out-of-memory killer stopped one of its router
 sessions (``openroad exited with -9``, 12.7 GB resident), which the plain
-run's ``routing`` check had passed on the same database. A second run of the top with ``--release``, alone on the machine, was
-still running when this record was committed
-(``excerpts/release-8.top_release.txt`` holds the first run's lines).
+run's ``routing`` check had passed on the same database. A second run of the top with ``--release``, alone on the machine, ran to
+the end and gives SIGNOFF PASS, 30 passed with ``record``
+(``excerpts/release-8.top_release.txt``, both runs).
 
 Before and after
 ----------------

@@ -17,11 +17,10 @@ an empty build folder at that commit, at 8 threads. The installed sign-off
 command gives **SIGNOFF PASS** for both levels, `pcc_partition` (28
 passed) and `pcc_top` (29 passed, `levels`, `drc` and `lvs` among them),
 and the project's own checks pass except the two listed below.
-`signoff run --release` on the same databases passes at the partition
-(29 passed); the top's first run passed 29 checks and was stopped in its
-`routing` check by the machine's out-of-memory killer, since it ran beside
-the plain sign-off, and a second run was still running when this was
-written (`runs/release-8.rst`).
+`signoff run --release` on the same databases passes at both levels
+(partition 29 passed, top 30 passed); the top's first such run, beside the
+plain sign-off, had been stopped in its `routing` check by the machine's
+out-of-memory killer and was run again alone (`runs/release-8.rst`).
 The stage margins in `flow/margins.mk` are that commit's and were set
 before the run, from run margins-1 (`runs/margins-1.rst`), so the flow's
 defaults are the ones that were signed off. Release 1.2 clocks the lockup
@@ -68,7 +67,7 @@ each, and `runs/mutant-survivors.rst` the runs.
 | Setup at SS, partition | 1.134 ns, 35 ps uncertainty, 5% OCV | WNS +139.1 ps at sign-off, every mode and corner (the same in release-7) | release-8 |
 | Hold at FF, partition | 8 ps uncertainty | +14.8 ps at sign-off (the same in release-7) | release-8 |
 | Static IR drop, partition | 0.6% of the 2.5% | 0.35% (VDD) and 0.39% (VSS), at the sign-off's power | release-8 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, `levels`, `drc`, `lvs`, `ir`, `equiv` and `rtl` among them | release-8 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, `levels`, `drc`, `lvs`, `ir`, `equiv` and `rtl` among them; `--release` 30 passed | release-8 |
 | Setup at SS, top | 1.134 ns | WNS +80.0 ps at sign-off, every mode and corner (+78.7 in release-7) | release-8 |
 | Hold at FF, top | 8 ps uncertainty | +12.3 ps at sign-off, every mode and corner (+19.2 in release-7, whose ECO repaired to 20 ps instead of 14) | release-8 |
 | Flat timing across the hierarchy | every mode and corner met | pass: setup +70.7 ps at SS, hold +12.5 ps at FF (+72.1 and +13.1 in release-7) | `make flat-timing`, release-8 |
