@@ -270,3 +270,79 @@ the sign-off runs of both levels and their own checks.
        chain, 85 ps of setup lost (partition-source-1).
      - ``make correlation-rc`` on partition-source-4 (0 histogram paths
        outside 5%) and the release run.
+   * - L1
+     - Turned by 90 degrees, a 256x128 memory's 267 signal pins are 24 nm M4
+       squares along one long edge inside its M1 to M4 obstruction. M4 is
+       horizontal and drawn only on its preferred-direction tracks, so no
+       wire reaches a pin, and the via to M5 needs an M4 pad that reaches
+       into the obstruction. No pin has an access point.
+     - high
+     - The memories stay R0 or MY (Floorplan), and the outline stays a
+       listed miss at 2.45:1.
+     - The outline row of ``signoff/pending``, with this reason.
+   * - L2
+     - Turned, the memory's M4 supply rails run beside the M5 straps, and
+       no layer of the grid crosses them.
+     - high
+     - As L1.
+     - As L1.
+   * - L3
+     - Stage margins set from the release run after its sign-off are flow
+       inputs, so the head's defaults are not the signed-off ones, and
+       record 2 read on the run that set them passes by construction.
+     - medium
+     - The margins are set from a routed trial before the release run and
+       committed, and the release run is made at that commit.
+     - Each release record names the run that set the margins
+       (``runs/margins-1.rst`` for release 1.2).
+   * - L4
+     - A dont_touch spare flip-flop stops the tree builder, but a spare
+       flip-flop that is not a sink of the tree becomes an added flop for a
+       later change's frozen clock tree once it is used, and one in a chain
+       but off the tree does not shift.
+     - high
+     - The spare flip-flops are created on their clock's port net before
+       the tree is built, sit in a chain of that clock, and are held only
+       once the tree is built (Spare cells). The tree step fails if one is
+       still on the port's own net.
+     - ``flow/spares_hold.tcl`` in the clock tree step; ``make spare-lists``
+       (each flop's clock traced to its port and its chain position);
+       ``make scan-shift`` through every chain at both levels.
+   * - L5
+     - The east strip holds ``clk_ring`` registers beside the adder and the
+       top's registers. A chooser that picks spares by kind and distance
+       alone can give a ``clk_core`` register a ``clk_ring`` flip-flop, which
+       makes an unlisted crossing that the frozen tree cannot undo.
+     - medium
+     - The spare list gives each flip-flop's clock and chain, and only the
+       group at the ring logic holds a ``clk_ring`` flip-flop. The chooser
+       of a later change must refuse a flip-flop on another clock than the
+       register it implements.
+     - ``make spare-lists``; for the change itself, a refusal shown on a
+       bad input and the sign-off ``crossings`` check (release 1.4).
+   * - L6
+     - With only M8 and M9 held, any change on M1 to M7 passes, so layers
+       that a record calls unchanged are unconfirmed. An incremental route
+       on a routed database also moves untouched neighbours and clock
+       trunks, and lowering the top layer there stops at the old guides.
+     - high
+     - Route only the changed nets, in a scratch session from the DEF with
+       the held nets as special wires, splice them back, and list every
+       layer claimed unchanged under the change's frozen layers.
+     - The sign-off ``frozen`` check of the change (release 1.4).
+   * - L7
+     - A fresh ``make signoff`` rebuilds the partition, and the stream
+       writer stamps the time into the GDS, so a hash of the partition's
+       GDS differs between releases even when the layout is the same.
+     - medium
+     - Compare the text views by sha256 and the GDS by content.
+     - The release 1.4 record.
+   * - L8
+     - The mutants check draws from each expression's text, so a new
+       register's few lines are unlikely to be drawn, and a target that
+       they be drawn could be met only by redrawing.
+     - medium
+     - Directed tests that fail on the unpatched RTL and coverage of the
+       patched RTL cover the new logic, and CI runs the change's coverage
+       and mutants checks too.
+     - The change's bench, coverage and mutants checks in CI (release 1.4).

@@ -73,6 +73,9 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk_ring] -min 0 -add_delay [get_ports scan_en]
 
+# Hold the spare flops, now sinks of the tree, before any repair
+source [file join [file dirname [info script]] spares_hold.tcl]
+
 # Repair
 estimate_parasitics -placement
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)

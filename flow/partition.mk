@@ -48,6 +48,7 @@ PCC_SYNTH_INPUTS_partition = $(PCC_COMMON_INPUTS) $(PCC_CONFIG_partition) $(PCC_
 PCC_FLOORPLAN_INPUTS_partition = $(PCC_ROOT)/flow/partition/floorplan.mk $(PCC_ROOT)/flow/partition_macros.tcl \
 	$(PCC_ROOT)/flow/scan_swap.tcl $(PCC_ROOT)/flow/partition_pins.tcl $(PCC_ROOT)/flow/partition_pdn.tcl $(PCC_ROOT)/flow/partition_pdn_check.tcl
 PCC_PLACE_INPUTS_partition = $(PCC_ROOT)/flow/partition/place.mk $(PCC_ROOT)/flow/scan_stitch.tcl $(PCC_ROOT)/flow/place_repair.tcl \
+	$(PCC_ROOT)/flow/partition_global_place.tcl $(PCC_ROOT)/flow/spares.tcl $(PCC_ROOT)/flow/spare_keepout_partition.txt \
 	$(PCC_ROOT)/flow/place_connect.tcl
 
 .PHONY: partition-tech partition-synth partition-floorplan partition-place partition-abstract partition-check partition-cts partition-grt
@@ -93,7 +94,7 @@ partition-check: partition-place
 	done
 
 # clock tree and global route
-PCC_CTS_INPUTS_partition = $(PCC_ROOT)/flow/partition/cts.mk $(PCC_ROOT)/flow/cts_setup.tcl $(PCC_ROOT)/flow/cts_repair.tcl
+PCC_CTS_INPUTS_partition = $(PCC_ROOT)/flow/partition/cts.mk $(PCC_ROOT)/flow/cts_setup.tcl $(PCC_ROOT)/flow/cts_repair.tcl $(PCC_ROOT)/flow/spares_hold.tcl
 partition-cts: partition-place
 	$(call pcc_stage,partition,cts,$(call pcc_repair_margin,partition,cts) do-cts,$(PCC_CTS_INPUTS_partition),$(PCC_STAMPS)/partition.place,$(PCC_RESULTS_partition)/4_cts.odb)
 

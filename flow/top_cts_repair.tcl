@@ -40,6 +40,9 @@ set_input_delay {*}[at_mean_arrival clk_ring] -min 0 -add_delay [get_ports scan_
 # repeats those wires, and the margin keeps half of that allowance.
 set_input_delay {*}[at_mean_arrival clk_core] -min -20 [get_ports {hit_in_valid[*] hit_in_data[*]}]
 
+# Hold the spare flops, now sinks of the balanced tree, before any repair
+source [file join [file dirname [info script]] spares_hold.tcl]
+
 # Repair, with hold across the partition boundary left to the ECO
 source [file join [file dirname [info script]] top_boundary_hold.tcl]
 pcc_boundary_hold_defer

@@ -23,7 +23,7 @@ PCC_TOP_VIEWS_INPUTS = $(PCC_ROOT)/flow/write_views.tcl $(PCC_CONFIG_top) $(PCC_
 # results folder $(2) and its views folder $(3).
 pcc_handoff_files = $(2)/6_final.gds=$(1)/$(1).gds $(PCC_HANDOFF_LEFS)/$(1).lef=$(1)/$(1).lef $(3)/$(1).v=$(1)/$(1).v \
 	$(foreach corner,$(PCC_HANDOFF_CORNERS),$(3)/$(1)_$(corner).lib=$(1)/$(1)_$(corner).lib $(3)/$(1)_$(corner).spef=$(1)/$(1)_$(corner).spef) \
-	$(3)/$(1)_views.sdc=$(1)/$(1)_views.sdc \
+	$(3)/$(1)_views.sdc=$(1)/$(1)_views.sdc $(2)/spare_list.txt=$(1)/$(1)_spares.txt \
 	$(foreach mode,func shift,$(PCC_ROOT)/constraints/$(1)_$(mode).sdc=$(1)/$(1)_$(mode).sdc)
 PCC_HANDOFF_FILES = $(call pcc_handoff_files,pcc_partition,$(PCC_RESULTS_partition),$(PCC_VIEWS_partition)) \
 	$(call pcc_handoff_files,pcc_top,$(PCC_RESULTS_top),$(PCC_TOP_VIEWS)) \
@@ -31,16 +31,16 @@ PCC_HANDOFF_FILES = $(call pcc_handoff_files,pcc_partition,$(PCC_RESULTS_partiti
 PCC_HANDOFF_SOURCES = $(foreach pair,$(PCC_HANDOFF_FILES),$(firstword $(subst =, ,$(pair))))
 PCC_HANDOFF_DATABASES = pcc_partition=$(PCC_RESULTS_partition)/6_final.odb pcc_top=$(PCC_RESULTS_top)/6_final.odb
 PCC_HANDOFF_TOOLS = $(PCC_ROOT)/flow/views.mk $(PCC_ROOT)/flow/top_partition_lef.tcl \
-	$(PCC_ROOT)/scripts/views_pack.py $(PCC_ROOT)/scripts/views_check.tcl
+	$(PCC_ROOT)/scripts/views_pack.py $(PCC_ROOT)/scripts/views_check.tcl $(PCC_ROOT)/scripts/spare_list.tcl
 
 # Everything that the target reads and does not write itself. The
 # technology lists are copied as the flow left them, not generated again,
 # because they must be the ones that the flow used.
 PCC_HANDOFF_INPUTS = $(sort $(PCC_TOP_VIEWS_INPUTS) $(PCC_VIEWS_partition)/pcc_partition.lef \
-	$(filter-out $(PCC_HANDOFF_LEFS)/% $(PCC_TOP_VIEWS)/%,$(PCC_HANDOFF_SOURCES)) \
+	$(filter-out $(PCC_HANDOFF_LEFS)/% $(PCC_TOP_VIEWS)/% %/spare_list.txt,$(PCC_HANDOFF_SOURCES)) \
 	$(foreach pair,$(PCC_HANDOFF_DATABASES),$(lastword $(subst =, ,$(pair)))))
 
-.PHONY: views views-inputs views-top
+.PHONY: views views-inputs views-top spare-lists
 
 # Check that every input is there, and that both runs are named. A missing
 # file fails the target, because a hand-off without it is no hand-off.
@@ -59,6 +59,17 @@ views-top: views-inputs
 	$(call pcc_stage,top,$(PCC_TOP_STAGE)views_typical,$(PCC_TOP_VIEWS_RUN) RUN_LOG_NAME_STEM=views_typical CORNERS=typical,$(PCC_TOP_VIEWS_INPUTS),,$(PCC_TOP_VIEWS)/pcc_top_typical.lib)
 	$(call pcc_stage,top,$(PCC_TOP_STAGE)views_fast,$(PCC_TOP_VIEWS_RUN) RUN_LOG_NAME_STEM=views_fast CORNERS=fast,$(PCC_TOP_VIEWS_INPUTS),,$(PCC_TOP_VIEWS)/pcc_top_fast.lib)
 
+# List each level's spares from its routed database. The list is small and
+# always written again, so the hand-off's key follows its content.
+spare-lists: views-inputs
+	@for pair in partition=$(PCC_RESULTS_partition) top=$(PCC_RESULTS_top); do \
+	  level=$${pair%%=*}; results=$${pair#*=}; \
+	  PCC_SPARE_ODB=$$results/6_final.odb PCC_SPARE_OUT=$$results/spare_list.txt \
+	    timeout 600 openroad -exit -no_init -no_splash $(PCC_ROOT)/scripts/spare_list.tcl > $(PCC_RUN_LOGS)/$$level.spare_list.log 2>&1; \
+	  grep '^spare list:' $(PCC_RUN_LOGS)/$$level.spare_list.log; \
+	  grep -q '^spare list: PASS' $(PCC_RUN_LOGS)/$$level.spare_list.log || exit 1; \
+	done
+
 # Pack both levels into build/views with a manifest, and check the packed
 # views in openroad. Each level's LEF is packed as the copy with its signal
 # pins cut out of the obstructions, because the abstract itself covers them
@@ -66,7 +77,7 @@ views-top: views-inputs
 # for the partition. The folder is replaced only once the check passes, and
 # the stamp holds the content of every file packed, the tools, the commit
 # and the run names.
-views: views-top
+views: views-top spare-lists
 	@mkdir -p $(PCC_HANDOFF_LEFS) $(PCC_STAMPS) $(PCC_RUN_LOGS)
 	@tclsh $(PCC_ROOT)/flow/top_partition_lef.tcl $(PCC_VIEWS_partition)/pcc_partition.lef $(PCC_HANDOFF_LEFS)/pcc_partition.lef
 	@tclsh $(PCC_ROOT)/flow/top_partition_lef.tcl $(PCC_TOP_VIEWS)/pcc_top.lef $(PCC_HANDOFF_LEFS)/pcc_top.lef

@@ -58,4 +58,18 @@ flat-timing:
 # instance counts of a database by kind, a report
 instance-counts:
 	@[ -f $(PCC_COUNT_ODB) ] || { echo "instance counts: FAIL missing $(PCC_COUNT_ODB)"; exit 1; }
-	PCC_COUNT_ODB=$(PCC_COUNT_ODB) openroad -exit -no_init -no_splash $(PCC_ROOT)/scripts/instance_counts.tcl | grep '^instance counts:'
+	set -o pipefail; PCC_COUNT_ODB=$(PCC_COUNT_ODB) openroad -exit -no_init -no_splash $(PCC_ROOT)/scripts/instance_counts.tcl | grep '^instance counts:'
+
+# Keep-out of the spares: the most used global-route bins of a routed build,
+# written into flow/ for the next run. Name the run that built the databases:
+# make congestion-keepout PCC_KEEPOUT_RUN='release run 8'
+PCC_KEEPOUT_BIN ?= 4
+PCC_KEEPOUT_SHARE ?= 5
+.PHONY: congestion-keepout
+congestion-keepout:
+	@[ -n "$(PCC_KEEPOUT_RUN)" ] || { echo "congestion keepout: name the run with PCC_KEEPOUT_RUN"; exit 1; }
+	@set -o pipefail; for level in partition top; do \
+	  PCC_KEEPOUT_ODB=$(PCC_CHECK_RESULTS)/pcc_$$level/base/5_1_grt.odb PCC_KEEPOUT_OUT=$(PCC_ROOT)/flow/spare_keepout_$$level.txt \
+	    PCC_KEEPOUT_RUN='$(PCC_KEEPOUT_RUN)' PCC_KEEPOUT_BIN=$(PCC_KEEPOUT_BIN) PCC_KEEPOUT_SHARE=$(PCC_KEEPOUT_SHARE) \
+	    timeout 1200 openroad -exit -no_init -no_splash $(PCC_ROOT)/scripts/congestion_keepout.tcl | grep '^congestion keepout:' || exit 1; \
+	done

@@ -110,6 +110,10 @@ start_step reset-x-netlist make --no-print-directory reset-x-netlist \
 start_step slvt-share make --no-print-directory slvt-share \
     PCC_SLVT_ODBS="$results/pcc_partition/base/6_final.odb $results/pcc_top/base/6_final.odb"
 start_step flat-timing make --no-print-directory flat-timing
+for level in partition top; do
+    start_step instance-counts-$level make --no-print-directory instance-counts \
+        PCC_COUNT_ODB=$results/pcc_$level/base/6_final.odb
+done
 collect
 
 # These read the sign-off runs' reports as well

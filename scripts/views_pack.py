@@ -11,7 +11,7 @@ import sys
 
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 KINDS = {".gds": "layout", ".lef": "abstract", ".v": "netlist", ".lib": "timing", ".spef": "parasitics",
-         ".sdc": "constraints", ".mk": "technology set-up", ".tcl": "technology set-up"}
+         ".sdc": "constraints", ".mk": "technology set-up", ".tcl": "technology set-up", ".txt": "spare cells"}
 
 
 def fail(message):
@@ -50,6 +50,8 @@ def describe(destination, root):
         entry["generator"] = "scripts/techsetup.py"
         return entry
     entry["level"] = parts[0]
+    if extension == ".txt":
+        entry["generator"] = "scripts/spare_list.tcl"
     corner = re.search(r"_(slow|typical|fast)$", stem)
     if corner:
         entry["corner"] = CORNERS[corner.group(1)]
