@@ -15,6 +15,8 @@ COLOURS = {
     "cell": (60, 150, 80),
     "tap": (170, 170, 170),
     "pin": (0, 0, 0),
+    "spare": (220, 0, 200),
+    "faded": (215, 215, 215),
 }
 
 
@@ -34,6 +36,7 @@ def write_png(path, width, height, pixels):
 def main():
     odb_path, png_path = sys.argv[1], sys.argv[2]
     scale = float(sys.argv[3]) if len(sys.argv) > 3 else 8.0
+    spares_only = len(sys.argv) > 4 and sys.argv[4] == "spares"
     database = odb.dbDatabase.create()
     odb.read_db(database, odb_path)
     block = database.getChip().getBlock()
@@ -79,8 +82,25 @@ def main():
             kind = "clock"
         else:
             kind = "cell"
+        if inst.getName().startswith("spare_"):
+            kind = "spare"
         counts[kind] = counts.get(kind, 0) + 1
-        fill(inst.getBBox(), COLOURS[kind])
+        if kind != "spare":
+            fill(inst.getBBox(), COLOURS["faded" if spares_only else kind])
+
+    # spares on top, each group outlined in the spares picture
+    groups = {}
+    for inst in block.getInsts():
+        if inst.getName().startswith("spare_") and inst.isPlaced():
+            fill(inst.getBBox(), COLOURS["spare"])
+            box = inst.getBBox()
+            group = inst.getName().split("_")[1]
+            x0, y0, x1, y1 = groups.get(group, (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+            groups[group] = (min(x0, box.xMin()), min(y0, box.yMin()), max(x1, box.xMax()), max(y1, box.yMax()))
+    if spares_only:
+        margin = 3 * dbu
+        for x0, y0, x1, y1 in groups.values():
+            fill(odb.Rect(x0 - margin, y0 - margin, x1 + margin, y1 + margin), COLOURS["spare"], outline=True)
 
     # pins
     for bterm in block.getBTerms():

@@ -48,7 +48,7 @@ PCC_SYNTH_INPUTS_partition = $(PCC_COMMON_INPUTS) $(PCC_CONFIG_partition) $(PCC_
 PCC_FLOORPLAN_INPUTS_partition = $(PCC_ROOT)/flow/partition/floorplan.mk $(PCC_ROOT)/flow/partition_macros.tcl \
 	$(PCC_ROOT)/flow/scan_swap.tcl $(PCC_ROOT)/flow/partition_pins.tcl $(PCC_ROOT)/flow/partition_pdn.tcl $(PCC_ROOT)/flow/partition_pdn_check.tcl
 PCC_PLACE_INPUTS_partition = $(PCC_ROOT)/flow/partition/place.mk $(PCC_ROOT)/flow/scan_stitch.tcl $(PCC_ROOT)/flow/place_repair.tcl \
-	$(PCC_ROOT)/flow/partition_global_place.tcl $(PCC_ROOT)/flow/spares.tcl $(PCC_ROOT)/flow/spare_keepout_partition.txt \
+	$(PCC_ROOT)/flow/partition_global_place.tcl $(PCC_ROOT)/flow/spares.tcl $(PCC_ROOT)/flow/spare_scan.tcl $(PCC_ROOT)/flow/spare_keepout_partition.txt \
 	$(PCC_ROOT)/flow/place_connect.tcl
 
 .PHONY: partition-tech partition-synth partition-floorplan partition-place partition-abstract partition-check partition-cts partition-grt

@@ -5,6 +5,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+source [file join [file dirname [info script]] spare_scan.tcl]
 
 # Sort scan flops by clock branch
 set branches {}
@@ -131,6 +132,14 @@ for {set chain 0} {$chain < 8} {incr chain} {
       set source $latch_net
     }
 
+    # Pass a spare flop's chain through a latch of its own
+    set spare [string match spare_* [$inst getName]]
+    if {$spare} {
+      lassign [pcc_spare_scan_in $block $source $inst] latch source
+      puts $chain_file "$chain $position [$latch getName] DLLx1_ASAP7_75t_L [$clock getName]"
+      incr position
+    }
+
     # Connect scan input and enable
     foreach pin {SI SE} {
       set iterm [$inst findITerm $pin]
@@ -140,7 +149,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     [$inst findITerm SE] connect $enable
     puts $chain_file "$chain $position [$inst getName] [[$inst getMaster] getName] [$clock getName]"
     incr position
-    set source [[$inst findITerm QN] getNet]
+    set source [expr {$spare ? [pcc_spare_scan_out $block $inst] : [[$inst findITerm QN] getNet]}]
     set previous_clock $clock
   }
 

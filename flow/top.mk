@@ -43,7 +43,7 @@ PCC_FLOORPLAN_INPUTS_top = $(PCC_ROOT)/flow/top/floorplan.mk $(PCC_ROOT)/flow/to
 	$(PCC_ROOT)/flow/top_regions.tcl $(PCC_ROOT)/flow/top_pdn.tcl
 PCC_PLACE_INPUTS_top = $(PCC_ROOT)/flow/top/place.mk $(PCC_ROOT)/flow/top_global_place.tcl $(PCC_ROOT)/flow/top_scan_stitch.tcl $(PCC_ROOT)/flow/top_port_buffers.tcl $(PCC_ROOT)/flow/top_test_nets.tcl \
 	$(PCC_ROOT)/flow/top_release.tcl $(PCC_ROOT)/flow/top_detail_place.tcl $(PCC_ROOT)/flow/top_clock_spine.tcl $(PCC_ROOT)/flow/place_connect.tcl \
-	$(PCC_ROOT)/flow/spares.tcl $(PCC_ROOT)/flow/spare_keepout_top.txt
+	$(PCC_ROOT)/flow/spares.tcl $(PCC_ROOT)/flow/spare_scan.tcl $(PCC_ROOT)/flow/spare_keepout_top.txt
 PCC_CTS_INPUTS_top = $(PCC_ROOT)/flow/top/cts.mk $(PCC_ROOT)/flow/top_cts_setup.tcl $(PCC_ROOT)/flow/top_cts_repair.tcl $(PCC_ROOT)/flow/top_clock_spine.tcl $(PCC_ROOT)/flow/top_clock_offsets.tcl $(PCC_ROOT)/flow/top_clock_balance.tcl $(PCC_ROOT)/flow/top_boundary_hold.tcl \
 	$(PCC_ROOT)/flow/spares_hold.tcl
 PCC_GRT_INPUTS_top = $(PCC_ROOT)/flow/top/route.mk $(PCC_ROOT)/flow/top_ttc_channel.tcl $(PCC_ROOT)/flow/top_grt_pre.tcl $(PCC_ROOT)/flow/top_grt_post.tcl $(PCC_ROOT)/flow/top_boundary_hold.tcl

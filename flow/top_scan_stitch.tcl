@@ -12,6 +12,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+source [file join [file dirname [info script]] spare_scan.tcl]
 set clocks [dict create core [[$block findBTerm clk_core] getNet] ring [[$block findBTerm clk_ring] getNet]]
 set chain_count 8
 set lockups 0
@@ -260,6 +261,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       puts $chain_file "$chain $position [$latch getName] DLLx1_ASAP7_75t_L [$previous_clock getName]"
       incr position
     }
+    set spare [string match spare_* [$inst getName]]
+    if {$spare} {
+      lassign [pcc_spare_scan_in $block $source $inst] latch source
+      puts $chain_file "$chain $position [$latch getName] DLLx1_ASAP7_75t_L [$flop_clock getName]"
+      incr position
+    }
     foreach pin {SI SE} {
       set iterm [$inst findITerm $pin]
       if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
@@ -268,7 +275,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$inst findITerm SE] connect $enable
     puts $chain_file "$chain $position [$inst getName] [[$inst getMaster] getName] [$flop_clock getName]"
     incr position
-    set source [[$inst findITerm QN] getNet]
+    set source [expr {$spare ? [pcc_spare_scan_out $block $inst] : [[$inst findITerm QN] getNet]}]
     set previous_clock $flop_clock
   }
 

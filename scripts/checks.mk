@@ -73,3 +73,16 @@ congestion-keepout:
 	    PCC_KEEPOUT_RUN='$(PCC_KEEPOUT_RUN)' PCC_KEEPOUT_BIN=$(PCC_KEEPOUT_BIN) PCC_KEEPOUT_SHARE=$(PCC_KEEPOUT_SHARE) \
 	    timeout 1200 openroad -exit -no_init -no_splash $(PCC_ROOT)/scripts/congestion_keepout.tcl | grep '^congestion keepout:' || exit 1; \
 	done
+
+# Layout pictures of both routed levels, plain and with the spares marked
+PCC_IMAGE_DIR = $(PCC_ROOT)/build/images
+.PHONY: images
+images:
+	@mkdir -p $(PCC_IMAGE_DIR)
+	@set -o pipefail; for entry in partition:8 top:2; do \
+	  level=$${entry%%:*}; scale=$${entry#*:}; \
+	  for mode in final spares; do \
+	    openroad -python -no_splash -exit $(PCC_ROOT)/flow/layout_image.py $(PCC_CHECK_RESULTS)/pcc_$$level/base/6_final.odb \
+	      $(PCC_IMAGE_DIR)/$${level}_$$mode.png $$scale $$mode 2>&1 | grep '^layout image:' || exit 1; \
+	  done; \
+	done

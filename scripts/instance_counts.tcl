@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
     set kind port_buffer
   } elseif {[regexp {^(place|wire|load_slew|rebuffer|split|max_cap|max_length|gate_buffer|clone)[0-9]*} $leaf]} {
     set kind other_repair
-  } elseif {[regexp {^(scan_lockup_own_|scan_out_buffer_)} $leaf]} {
+  } elseif {[regexp {^(scan_lockup_own_|scan_out_buffer_|scan_lockup_spare_|scan_spare_out_)} $leaf]} {
     set kind scan_added
   } else {
     set kind synthesized
