@@ -466,6 +466,115 @@ framer, adder and ring logic are kept together in the middle of the strip,
 and the hit output registers stand beside the east pins at each partition's
 height.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later change of some tens of gates
+can be made in metal and vias alone, with the base layers kept. The spares
+come from the flow, not from the RTL: ``flow/spares.tcl`` creates them right
+after global placement, ahead of the scan stitching, and names every one
+``spare_<group>_<kind>_<index>``, so that a change finds them by the pattern
+``spare_*``.
+
+Every group holds the same 16 cells of the LVT library, the flavour of the
+flip-flops and the clock tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a group
+     - Inputs tied to
+   * - ``dff``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - D to the tie-low net; SI, SE and CLK as at any chain position
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - tie-high (``nand2``), tie-low (``nor2``)
+   * - ``inv``
+     - ``INVx2``
+     - 2
+     - tie-low
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - tie-high (``aoi22``), tie-low (``oai22``)
+   * - ``xor2``
+     - ``XOR2x2``
+     - 1
+     - tie-high
+   * - ``and2``, ``or2``
+     - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - tie-high (``and2``), tie-low (``or2``)
+   * - ``buf``
+     - ``BUFx8``, for a long wire
+     - 1
+     - tie-low
+   * - ``tie_high``, ``tie_low``
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - drive the group's own tie nets
+
+The sizes are the smallest of each function that the flow may use, since
+the ``xp`` sizes are barred. A group covers 2.09 um2 of cells.
+
+Counts
+~~~~~~
+
+The partition has 14 groups, 224 spares with 28 flip-flops, which is 1.5%
+of its 15,046 synthesized cells. The top has 8 groups, 128 spares with 16
+flip-flops, 1.9% of its 6,681 synthesized cells. That is enough in the east
+strip for a change of about 100 gates with 8 to 16 registers. One group at
+each level stands by the ring logic, and there the second flip-flop is on
+``clk_ring``. Every other spare flip-flop is on ``clk_core``.
+
+Placement
+~~~~~~~~~
+
+Groups stand on a grid (4 um in the partition, 6 um at the top) at the
+points with the most registers within a radius (10 and 20 um), at least 20
+and 30 um apart, so they are denser where the registers are. The first group
+goes to the free point nearest the centre of the ``clk_ring`` registers. No
+group touches a memory's grid halo, a partition at the top or the top's hit
+input column west of the partitions, nor a bin of the keep-out files
+``flow/spare_keepout_partition.txt`` and ``flow/spare_keepout_top.txt``.
+Those files hold the 5% of 4 um bins with the highest global-route usage
+over capacity in release run 8, and ``make congestion-keepout`` writes them
+from a routed build. The detailed placer then legalizes each group in the
+rows around its point.
+
+How a spare is held
+~~~~~~~~~~~~~~~~~~~
+
+A spare's inputs are tied through the tie cells of its own group, never
+straight to the rails, and its output is left open. The gates and the ties
+are held by dont_touch as soon as they are created, and so are the tie nets.
+The flip-flops are created on their clock's port net, so that the tree
+builder takes them as sinks, and are held only once the tree is built,
+because a held flip-flop stops the tree builder. The clock tree step then
+fails if a spare flip-flop is still on the port's own net
+(``flow/spares_hold.tcl``). The stitching puts each spare flip-flop on a
+chain of its own clock like any other flip-flop, with its scan enable on the
+chain's enable net, so a flip-flop that a later change takes into use needs
+no new clock wire and stays scanned. Repair cannot put a hold buffer in front
+of a held pin (RSZ-3009 in the clock tree step of run spares-1), so each
+spare flip-flop's scan input comes from a lockup latch of its own
+(``scan_lockup_spare_*``, a ``DLLx1`` on the flip-flop's clock net), which
+launches half a cycle late and needs no hold repair, and its QN drives the
+chain on through a buffer (``scan_spare_out_*``), where repair can add
+delay. Neither inverts, so the chain's polarity is unchanged.
+
+Nothing after that resizes, removes or buffers a spare, and
+``make instance-counts`` counts the spares as a kind of their own and fails
+if one is missing, resized, added or no longer held. ``make spare-lists``
+writes each level's list for the hand-off (kind, instance, cell, position,
+orientation, tie net, and for a flip-flop its clock, traced through the tree
+to its port, and its chain and position).
+
 Clocking
 --------
 

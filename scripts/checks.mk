@@ -69,7 +69,8 @@ PCC_KEEPOUT_SHARE ?= 5
 congestion-keepout:
 	@[ -n "$(PCC_KEEPOUT_RUN)" ] || { echo "congestion keepout: name the run with PCC_KEEPOUT_RUN"; exit 1; }
 	@set -o pipefail; for level in partition top; do \
-	  PCC_KEEPOUT_ODB=$(PCC_CHECK_RESULTS)/pcc_$$level/base/5_1_grt.odb PCC_KEEPOUT_OUT=$(PCC_ROOT)/flow/spare_keepout_$$level.txt \
+	  east=$$([ $$level = top ] && echo 1 || echo 0); \
+	  PCC_KEEPOUT_EAST_OF_MACROS=$$east PCC_KEEPOUT_ODB=$(PCC_CHECK_RESULTS)/pcc_$$level/base/5_1_grt.odb PCC_KEEPOUT_OUT=$(PCC_ROOT)/flow/spare_keepout_$$level.txt \
 	    PCC_KEEPOUT_RUN='$(PCC_KEEPOUT_RUN)' PCC_KEEPOUT_BIN=$(PCC_KEEPOUT_BIN) PCC_KEEPOUT_SHARE=$(PCC_KEEPOUT_SHARE) \
 	    timeout 1200 openroad -exit -no_init -no_splash $(PCC_ROOT)/scripts/congestion_keepout.tcl | grep '^congestion keepout:' || exit 1; \
 	done

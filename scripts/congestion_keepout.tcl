@@ -24,17 +24,22 @@ foreach layer [$tech getLayers] {
 }
 puts "congestion keepout: [llength $grid_x] x [llength $grid_y] cells, layers [lmap layer $layers {$layer getName}]"
 
-# Sum usage and capacity into square bins over the rows, macros left out
+# Sum usage and capacity into square bins over the rows, macros left out,
+# and at the top everything west of the partitions' east edge, where no
+# spare may stand
 set macros {}
+set west_limit [$core xMin]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+  if {![[$inst getMaster] isBlock]} continue
+  lappend macros [$inst getBBox]
+  if {$::env(PCC_KEEPOUT_EAST_OF_MACROS) && [[$inst getBBox] xMax] > $west_limit} { set west_limit [[$inst getBBox] xMax] }
 }
 array set usage {}
 array set capacity {}
 set total_usage 0
 for {set i 0} {$i < [llength $grid_x] - 1} {incr i} {
   set x [expr {([lindex $grid_x $i] + [lindex $grid_x [expr {$i + 1}]]) / 2}]
-  if {$x < [$core xMin] || $x > [$core xMax]} continue
+  if {$x < $west_limit || $x > [$core xMax]} continue
   for {set j 0} {$j < [llength $grid_y] - 1} {incr j} {
     set y [expr {([lindex $grid_y $j] + [lindex $grid_y [expr {$j + 1}]]) / 2}]
     if {$y < [$core yMin] || $y > [$core yMax]} continue
@@ -43,7 +48,7 @@ for {set i 0} {$i < [llength $grid_x] - 1} {incr i} {
       if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { set covered 1; break }
     }
     if {$covered} continue
-    set key [expr {($x - [$core xMin]) / $bin}],[expr {($y - [$core yMin]) / $bin}]
+    set key [expr {($x - $west_limit) / $bin}],[expr {($y - [$core yMin]) / $bin}]
     foreach layer $layers {
       set used [$grid getUsage $layer $i $j]
       set usage($key) [expr {[info exists usage($key)] ? $usage($key) + $used : $used}]
@@ -72,7 +77,7 @@ puts $out [format "# %s%% of %.1f um bins with the highest usage over capacity o
   $share [expr {$bin / double($dbu)}] [expr {100 * $threshold}]]
 foreach entry [lsort -dictionary -index 0 [lrange $ratios 0 [expr {$kept - 1}]]] {
   lassign [split [lindex $entry 0] ,] column row
-  set x0 [expr {[$core xMin] + $column * $bin}]
+  set x0 [expr {$west_limit + $column * $bin}]
   set y0 [expr {[$core yMin] + $row * $bin}]
   puts $out [format "%.3f %.3f %.3f %.3f" [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
     [expr {($x0 + $bin) / double($dbu)}] [expr {($y0 + $bin) / double($dbu)}]]

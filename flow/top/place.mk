@@ -6,14 +6,14 @@ export IO_PLACER_V = M5
 export POST_GLOBAL_PLACE_TCL = $(PCC_ROOT)/flow/top_global_place.tcl
 
 # Spares: 8 groups of 16 cells, 128 in all with 16 flops, about 1.9% of the
-# 6,700 synthesized cells, in the east strip only, at least 40 um apart on a
+# 6,700 synthesized cells, in the east strip only, at least 30 um apart on a
 # 6 um grid, where the most registers lie within 20 um. The partitions, the
 # hit input column west of them and the hot cells of the keep-out file are
 # left free.
 export PCC_SPARE_GROUPS = 8
 export PCC_SPARE_PITCH = 6
 export PCC_SPARE_RADIUS = 20
-export PCC_SPARE_SPACING = 40
+export PCC_SPARE_SPACING = 30
 export PCC_SPARE_MACRO_HALO = 3
 export PCC_SPARE_EAST_OF_MACROS = 1
 export PCC_SPARE_KEEPOUT = $(PCC_ROOT)/flow/spare_keepout_top.txt
