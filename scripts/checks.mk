@@ -15,8 +15,13 @@ PCC_FLAT_ODB ?= $(PCC_CHECK_RESULTS)/pcc_top/base/6_final.odb
 PCC_FLAT_VIEWS ?= $(PCC_CHECK_RESULTS)/pcc_partition/base/views
 PCC_FLAT_PARASITICS ?= extract
 PCC_COUNT_ODB ?= $(PCC_CHECK_RESULTS)/pcc_top/base/6_final.odb
+PCC_TABLES_RUN ?=
+PCC_TABLES_BUILD ?= $(PCC_ROOT)/build
+PCC_TABLES_OUT ?= $(PCC_ROOT)/build/checks_own/integration
+PCC_TABLES_ARGS ?=
 
-.PHONY: reset-x-rtl reset-x-netlist slvt-share scan-shift scan-path-rtl flat-timing instance-counts power-count
+.PHONY: reset-x-rtl reset-x-netlist slvt-share scan-shift scan-path-rtl flat-timing instance-counts power-count \
+  integration-tables
 
 # reset X, both levels from the RTL
 reset-x-rtl:
@@ -42,9 +47,14 @@ slvt-share:
 
 # scan shift of a stitched netlist or database
 # The top also needs the stitched partition, in PCC_SCAN_PARTITION_NETLIST.
+# The transcript is kept as build/checks_own/scan_shift/LEVEL.log, because
+# the integration tables read each chain's clock and latches from it.
 scan-shift:
-	cd $(PCC_ROOT) && scripts/scan_shift_check.sh --level $(PCC_SCAN_LEVEL) --netlist $(PCC_SCAN_NETLIST) \
-	  $(if $(PCC_SCAN_PARTITION_NETLIST),--partition-netlist $(PCC_SCAN_PARTITION_NETLIST))
+	@mkdir -p $(PCC_ROOT)/build/checks_own/scan_shift
+	cd $(PCC_ROOT) && set -o pipefail && \
+	  scripts/scan_shift_check.sh --level $(PCC_SCAN_LEVEL) --netlist $(PCC_SCAN_NETLIST) \
+	  $(if $(PCC_SCAN_PARTITION_NETLIST),--partition-netlist $(PCC_SCAN_PARTITION_NETLIST)) 2>&1 | \
+	  tee build/checks_own/scan_shift/$(PCC_SCAN_LEVEL).log
 
 # scan path between the top's partition copies, from the RTL
 scan-path-rtl:
@@ -87,3 +97,11 @@ images:
 	      $(PCC_IMAGE_DIR)/$${level}_$$mode.png $$scale $$mode 2>&1 | grep '^layout image:' || exit 1; \
 	  done; \
 	done
+
+# the integration guide's tables, measured on one run's build folder
+# PCC_TABLES_ARGS can name other databases (--top-odb, --partition-odb) or
+# some of the tables (--tables outline,clocks).
+integration-tables:
+	@[ -n "$(PCC_TABLES_RUN)" ] || { echo "integration tables: FAIL name the run, for example PCC_TABLES_RUN=release-9"; exit 1; }
+	@cd $(PCC_ROOT) && $(PYTHON_EXE) scripts/integration_tables.py --run '$(PCC_TABLES_RUN)' \
+	  --build $(PCC_TABLES_BUILD) --out $(PCC_TABLES_OUT) $(PCC_TABLES_ARGS)

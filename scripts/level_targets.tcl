@@ -130,13 +130,6 @@ note [format "floorplan: cells %.1f um2 (%d), taps and end caps %.1f um2, macros
   [dict get $start macros] [dict get $start macro_count] [dict get $start core]]
 note [format "starting utilization %.1f%%, cells without taps, end caps and fill over the core less the macros" \
   [cell_utilization $start]]
-set planned [expr {100.0 * ([dict get $start cells] + [dict get $start taps] + [dict get $start macros]) / [dict get $start core]}]
-set planned_text [format "starting utilization %.1f%%, cells with taps and end caps plus the macros over the core" $planned]
-if {$level eq "partition"} {
-  item [expr {abs($planned - $start_util) <= $start_band}] "$planned_text, target $start_util +/- $start_band%"
-} else {
-  note $planned_text
-}
 
 # Read the final database
 if {[catch {read_db $final_odb} message]} { fail "reading $final_odb: $message" }
@@ -144,6 +137,26 @@ set block [ord::get_db_block]
 if {$block eq "NULL"} { fail "$final_odb holds no block" }
 set dbu [$block getDbUnitsPerMicron]
 set final [block_figures $block]
+
+# Count the spares, which are created after global placement, into the
+# starting utilization.
+set spare_area 0.0
+set spare_count 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  incr spare_count
+}
+if {$spare_count == 0} { fail "$final_odb holds no spare cells" }
+note [format "spares: %d cells, %.1f um2" $spare_count $spare_area]
+set planned [expr {100.0 * ([dict get $start cells] + [dict get $start taps] + [dict get $start macros] + $spare_area) / [dict get $start core]}]
+set planned_text [format "starting utilization %.1f%%, cells with taps, end caps and spares plus the macros over the core" $planned]
+if {$level eq "partition"} {
+  item [expr {abs($planned - $start_util) <= $start_band}] "$planned_text, target $start_util +/- $start_band%"
+} else {
+  note $planned_text
+}
 
 # utilization at the end
 note [format "final: cells %.1f um2 (%d), taps and end caps %.1f um2, fill and decaps %.1f um2 left out" \

@@ -118,9 +118,11 @@ collect
 
 # These read the sign-off runs' reports as well
 step level-targets make --no-print-directory level-targets
+step level-targets-fast make --no-print-directory level-targets PCC_TARGETS_CORNER=fast
 step correlation-rc make --no-print-directory correlation-rc
 step correlation-margins make --no-print-directory correlation-margins
 step power-count make --no-print-directory power-count
+step integration-tables make --no-print-directory integration-tables PCC_TABLES_RUN="$label"
 
 echo "signoff_all: failed steps: ${failures[*]:-none}"
 echo "signoff_all: $passed passed, $failed failed"
