@@ -46,8 +46,10 @@ above, on its M9 straps (see Power).
    * - Pin shape
      - 0.384 um deep from the edge, 0.024 um across on M4 and 0.032 um on M6
    * - Obstructions in the LEF
-     - M1 to M9 over the whole die, cut back 0.2 um around each signal pin
-       on its own layer and the layer above
+     - M1 to M9 over the die's full width from y = 1.057 to 740.903 um,
+       leaving strips of about 1.06 um open at the north and south edges,
+       and cut back 0.2 um around each signal pin on its own layer and the
+       layer above
    * - Supply pins
      - ``VDD`` and ``VSS`` on M9 only
 
@@ -646,7 +648,7 @@ the requirement.
      - the top's instance table, less the eight copies
    * - The block
      - 203.28
-     - 478.25
+     - 478.26
      - eight copies and the top's own cells; ``make power-count``
 
 Spare cells
