@@ -2,7 +2,7 @@
 
 read_db $::env(PCC_SPARE_ODB)
 set block [ord::get_db_block]
-set dbu [double [$block getDbUnitsPerMicron]]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set results [file dirname $::env(PCC_SPARE_ODB)]
 
 proc fail {text} {
