@@ -997,11 +997,31 @@ The mutants that the benches do not catch, and why no test reaches them
        cycles (321 million cycles) after a core reset, and no register
        presets the counter
 
-The two second-draw partition survivors hold only for boundaries 22 cycles
-apart. With ``bx_start`` in two consecutive cycles, or every 20 cycles,
-each of them changes the hit outputs and the crossing counts, but the
-reference model refuses those inputs and the interface leaves their outcome
-open, so the bench does not drive them.
+The two second-draw partition survivors change no output of the slot
+manager and the drain while boundaries come at least 22 cycles apart and
+none falls in the first working cycle after a core reset. You run the
+proofs with ``make survivor-proofs`` (``scripts/survivor_proofs.sh``). It
+prints a line for each property and ends in ``survivor proofs: PASS`` only
+when every proof closes and every cover is reached, and a time-out or an
+undecided engine counts as a failure. In the last run abc pdr proved the
+outputs of survivor 90 in 26.2 s and of survivor 104 in 3.5 s, and
+k-induction proved in 0.7 s that the drain starts a pending slot at a
+boundary age of 1 to 3. The covers of both survivors were reached, in 2.0 s
+and 1.2 s.
+
+Each proof takes the module alone with its other inputs free, starts the
+design and the mutant from the same arbitrary state with the core reset low
+in the first cycle, and models the drain's clock gate cell as a wire. The
+proofs leave out the rest of the partition, which sees each module only at
+its ports, the port register that makes the boundary from ``bx_start``, the
+state before the first core reset and the netlists. With boundaries 21
+cycles apart survivor 104 changes the drain's outputs. Survivor 90 changes
+the slot manager's outputs only with boundaries in consecutive cycles or
+with one in the first working cycle after a reset. The port register never
+makes the second, and the reference model refuses any spacing but 22,
+whose outcome the interface leaves open, so the bench does not drive them.
+The run and the failing runs on bad inputs are in the record Surviving
+mutants: tests and results.
 
 The partition's ``counter_wrap`` test checks module counts far beyond what
 a run can send, through a back-door load in the simulation model of the

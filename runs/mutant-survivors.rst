@@ -230,18 +230,116 @@ take 10.6 s one after the other and the partition's eleven 1.25 s.
 
 The partition's seed-2 survivors 90 and 104 change a register only in
 cycles in which nothing reads it, as long as the boundaries come 22 cycles
-apart, the only spacing that the interface defines. Each was applied to a
-scratch copy, and all 11 runs pass on both. A scratch copy that kept the
-design's register beside the mutant's found them equal wherever the
-mutant's is read (90: the closing slot's valid in every cycle of the 11
-runs, 11,791 boundaries; 104: all 31 pending starts, at ages 1 to 3), and
-two SymbiYosys proofs in a scratch folder (abc pdr, not kept) showed the
-same under the 22-cycle spacing, one of them on the drain alone with its
-clock gate replaced by a wire. With ``bx_start`` in two consecutive cycles,
-or every 20 cycles, a scratch bench shows both at the ports, but the
-reference model refuses those inputs and the interface leaves their outcome
-open. The top's seed-2 survivor 100 holds bit 12 of the nibble counter at
-0, which shows only in nibble 4,096, 321 million cycles after a reset.
+apart, the only spacing that the interface defines. The seed-2 mutants list
+gives them as below, and ``signoff run signoff/pcc_partition.toml --only
+mutants --seed 2`` on this tree left the same two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place
+     - Change
+   * - 90 (control)
+     - ``pcc_slot_manager.sv``, line 44
+     - ``boundary`` inverted as the condition of ``valid`` alone, so the
+       closed slot's valid bit is set in each working cycle without a
+       boundary instead of at the boundary
+   * - 104 (control)
+     - ``pcc_drain.sv``, line 119
+     - bit 1 of the value that the else branch gives ``boundary_age``
+       (Yosys's ``$mux``, pin A) stuck at 1, so the age reads 1, 2, 3, 6, 7,
+       10 and so on after a boundary
+
+Each was applied to a scratch copy, and all 11 runs pass on both. A scratch
+copy that kept the design's register beside the mutant's found them equal
+wherever the mutant's is read (90: the closing slot's valid in every cycle
+of the 11 runs, 11,791 boundaries; 104: all 31 pending starts, at ages 1 to
+3).
+
+The formal proofs of the same, which were first run in a scratch folder and
+not kept, are now ``make survivor-proofs`` (``scripts/survivor_proofs.sh``).
+The script patches copies of the slot manager and the drain in
+``build/survivor_proofs/``, puts each module beside its mutant with shared
+inputs, and asserts that every output is equal in both copies in every
+cycle. Lemmas that make this inductive are asserted with it and proven in
+the same run. Each proof runs abc pdr beside k-induction with yices and
+takes the first answer, with a time-out of 900 s. A cover run for each
+survivor shows that the assumptions still allow the cases that matter. A
+time-out, an undecided engine or a result that cannot be read is a failure.
+The run on this tree (``excerpts/survivor-proofs.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor, property
+     - Checks
+     - Result
+     - Time
+   * - 90, outputs
+     - every output of ``pcc_slot_manager`` equal in both copies, with the
+       lemmas that the valid bits differ only at the closed slot and that
+       the mutant's closed slot is set after a working cycle without a
+       boundary
+     - proven (abc pdr)
+     - 26.2 s
+   * - 90, reach
+     - covers of a second boundary and of a boundary that finds the
+       mutant's closed slot set before the design's
+     - both reached by step 22
+     - 2.0 s
+   * - 104, start lag
+     - the design's drain alone starts a pending slot at a boundary age of
+       1 to 3
+     - proven (5-step k-induction)
+     - 0.7 s
+   * - 104, outputs
+     - every output of ``pcc_drain`` equal in both copies, with the lemmas
+       that the boundary ages agree up to 3 and that a pending slot waits at
+       an age of 1 to 3
+     - proven (abc pdr)
+     - 3.5 s
+   * - 104, reach
+     - covers of a pending start at lag 3 and of a boundary age that
+       differs
+     - both reached by step 27
+     - 1.2 s
+
+The proofs state the interface at the module's inputs. Boundaries come at
+least 22 cycles apart, also across a core reset, and none falls in the
+first working cycle after a core reset, which the partition's port register
+gives because it clears the boundary while the core reset is low. Both
+copies start from the same arbitrary state with the core reset low in the
+first cycle. Later resets, ``scan_en`` and the other inputs are free, so
+they stand for any behaviour of the rest of the partition. The drain's
+clock gate cell is modelled as a wire. The bypass register then loads in
+every cycle, but the drain reads it only in the cycle after a load that the
+real gate also makes.
+
+The proofs leave out the rest of the partition, which sees each module only
+at its ports. The port register that makes the boundary from ``bx_start``
+was read in the RTL, not proven. The state before the first core reset and
+the netlists are not covered. The patches follow the mutants list's
+wording.
+
+The check fails on bad inputs. With boundaries 21 cycles apart (``make
+survivor-proofs PCC_SURVIVOR_SPACING=21``) survivor 104 fails both proofs,
+because the design's drain then starts a pending slot at a boundary age of
+4, 27 cycles into the trace, where the mutant reads 6. Without the lemmas
+(``--no-lemmas``) abc pdr finds the drain's read enable different after 46
+cycles, in 802 s. Survivor 90 stays proven at 21 cycles and also at 2. It
+fails with boundaries in consecutive cycles (``--spacing 1``), where the
+closing slot's valid differs after 18 cycles without the lemmas, and with a
+boundary in the first working cycle after a reset
+(``--first-cycle-boundary``), where it differs after 30 cycles with
+``--spacing 2`` and without the lemmas. The port register never makes a
+boundary in that cycle, and the reference model refuses any spacing but 22,
+whose outcome the interface leaves open. Survivor 90 without the lemmas and
+with a 30 s time-out ends undecided at PDR frame 104, which the script
+reports as UNKNOWN and FAIL.
+
+The top's seed-2 survivor 100 holds bit 12 of the nibble counter at 0,
+which shows only in nibble 4,096, 321 million cycles after a reset.
 
 Not run with these benches before the release run: ``gatesim`` on final
 netlists, ``make scan-path-rtl`` (no RTL changed) and ``make scan-shift``.

@@ -19,9 +19,10 @@ PCC_TABLES_RUN ?=
 PCC_TABLES_BUILD ?= $(PCC_ROOT)/build
 PCC_TABLES_OUT ?= $(PCC_ROOT)/build/checks_own/integration
 PCC_TABLES_ARGS ?=
+PCC_SURVIVOR_SPACING ?= 22
 
 .PHONY: reset-x-rtl reset-x-netlist slvt-share scan-shift scan-path-rtl flat-timing instance-counts power-count \
-  integration-tables
+  integration-tables survivor-proofs
 
 # reset X, both levels from the RTL
 reset-x-rtl:
@@ -59,6 +60,11 @@ scan-shift:
 # scan path between the top's partition copies, from the RTL
 scan-path-rtl:
 	cd $(PCC_ROOT) && scripts/scan_path_check.py
+
+# proofs of the partition's second-draw mutant survivors 90 and 104
+# PCC_SURVIVOR_SPACING=21 is the bad input, on which survivor 104 must fail.
+survivor-proofs:
+	cd $(PCC_ROOT) && scripts/survivor_proofs.sh --spacing $(PCC_SURVIVOR_SPACING)
 
 # flat timing of the top with every partition copy, each mode and corner
 # An unrouted top needs PCC_FLAT_PARASITICS=estimate.

@@ -122,6 +122,7 @@ step level-targets-fast make --no-print-directory level-targets PCC_TARGETS_CORN
 step correlation-rc make --no-print-directory correlation-rc
 step correlation-margins make --no-print-directory correlation-margins
 step power-count make --no-print-directory power-count
+step survivor-proofs make --no-print-directory survivor-proofs
 step integration-tables make --no-print-directory integration-tables PCC_TABLES_RUN="$label"
 
 echo "signoff_all: failed steps: ${failures[*]:-none}"

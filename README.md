@@ -106,6 +106,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make level-targets` | utilization, outline, channels, clock skew and insertion delay at each level, at SS or at the corner that `PCC_TARGETS_CORNER` names |
 | `make correlation-rc`, `make correlation-margins` | the two correlation records |
 | `make integration-tables PCC_TABLES_RUN=NAME` | measures the integration guide's tables again on a build folder (`PCC_TABLES_BUILD`, default `build`) and writes each as a reStructuredText file in `build/checks_own/integration`; a missing database, report or log, or a figure it cannot read, fails the target |
+| `make survivor-proofs` | SymbiYosys proofs that the partition's second-draw mutant survivors 90 and 104 change no output of their module while boundaries are at least 22 cycles apart; a time-out or an undecided proof fails |
 | `make cases` | the directed test cases, from the reference models |
 
 Every stage keeps its database under `build/flow` and runs again only when
