@@ -55,6 +55,24 @@ def read_instances(path):
     return {key: value * 1e3 for key, value in sums.items()}, counts, memories
 
 
+def spare_power(path):
+    """Sum the spares, their scan latches and buffers, and the clock tree cells, in mW."""
+    sums = {"spares": 0.0, "spare_flops": 0.0, "spare_scan": 0.0, "clock_tree": 0.0}
+    with path.open() as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            name = row["instance"].split("/")[-1]
+            watts = float(row["total_w"]) * 1e3
+            if name.startswith("spare_"):
+                sums["spares"] += watts
+                if row["cell"].startswith("SDFH"):
+                    sums["spare_flops"] += watts
+            elif name.startswith(("scan_lockup_spare_", "scan_spare_out_")):
+                sums["spare_scan"] += watts
+            elif name.startswith(("clkbuf", "clkload", "clkspine")):
+                sums["clock_tree"] += watts
+    return sums
+
+
 def signoff_power(path):
     if not path.is_file():
         raise Missing(f"missing {path}")
@@ -103,6 +121,10 @@ def main():
     print("(mW at the sign-off's power corner; the top's standard cells are its own, and its")
     print(f" count adds {COPIES} partition copies as counted)")
     print()
+    for level, folder in (("partition", args.partition), ("top", args.top)):
+        spares = spare_power(folder / "power" / "instances.tsv")
+        say(f"{level} spares {spares['spares']:.3f} mW ({spares['spare_flops']:.3f} in flops), "
+            f"their scan latches and buffers {spares['spare_scan']:.3f} mW, clock tree cells {spares['clock_tree']:.3f} mW")
     say(f"partition {part_counted:.2f} mW as counted, {part_signoff:.2f} mW at sign-off")
     say(f"top {top_counted:.2f} mW as counted, {top_signoff:.2f} mW at sign-off")
     say("PASS")
