@@ -88,3 +88,23 @@ eco_report "after the clock balance"
 # alone cost about 1,130 of the 1,393 hold buffers that this stage added on
 # the hit inputs.
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {hit_in_valid[*] hit_in_data[*]}]
+
+# Space the scan inputs' nets to partition 0 at twice the minimum. Each
+# runs about 300 um from its port buffer in the strip to the partition's
+# north edge, and in run spares-1 the router put scan_in[0] and scan_in[7]
+# on neighbouring M3 tracks for 250 um: 24 fF of coupling each, 1 ns of
+# slew at the partition's pin, and flat timing into the partition's first
+# scan flop 58 ps short at SS. Detailed routing draws every net again below.
+set scan_rule [[ord::get_db_block] findNonDefaultRule scan_spacing_rule]
+if {$scan_rule eq "NULL"} {
+  create_ndr -name scan_spacing_rule -spacing {M2:M7 *2}
+  set scan_rule [[ord::get_db_block] findNonDefaultRule scan_spacing_rule]
+}
+set spaced 0
+foreach iterm [[[ord::get_db_block] findInst u_partition_0] getITerms] {
+  if {![string match scan_in* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+  [$iterm getNet] setNonDefaultRule $scan_rule
+  incr spaced
+}
+if {$spaced != 8} { error "top eco: $spaced scan input nets of u_partition_0 found, not 8" }
+puts "top eco: $spaced scan input nets of u_partition_0 at double spacing"
