@@ -429,7 +429,8 @@ for chain, (length, inversions, latches, blocks, _) in enumerate(results):
 # Chain k must leave partition i through scan_lockup_i/u_chain_k alone, a DLL
 # latch on the chain's own clock without inversion, and the top's own segment
 # may start only after scan_lockup_7/u_chain_k. The flow's own latches there
-# are named scan_lockup_own_<n>.
+# are named scan_lockup_own_<n>, or scan_lockup_<spare> right ahead of a
+# spare flop.
 def plain(name):
     return name.lstrip("\\").replace(".", "/")
 
@@ -473,13 +474,19 @@ def lockup_problems(chain, elements):
                                f"not the RTL's {wanted}"]
         problems += latch_problems(chain, name, master, root, inversions)
         position += 1
-    for kind, name, master, root, inversions in elements[position:]:
+    own = elements[position:]
+    for index, (kind, name, master, root, inversions) in enumerate(own):
         if kind == "block":
             problems.append(f"the top's own segment reaches partition {plain(name)} after scan_lockup_7/u_chain_{chain}")
         elif kind == "latch":
-            if not re.fullmatch(r"scan_lockup_own_\d+", plain(name)):
+            spare = re.fullmatch(r"scan_lockup_(spare_\d+_dff_\d+)", plain(name))
+            following = own[index + 1] if index + 1 < len(own) else None
+            if spare and not (following and following[0] == "scan" and plain(following[1]) == spare.group(1)):
                 problems.append(f"the top's own segment passes latch {plain(name)} ({master}), "
-                                f"which is neither the RTL's nor a scan_lockup_own_<n>")
+                                f"which does not lead straight into its spare flop {spare.group(1)}")
+            elif not spare and not re.fullmatch(r"scan_lockup_own_\d+", plain(name)):
+                problems.append(f"the top's own segment passes latch {plain(name)} ({master}), "
+                                f"which is neither the RTL's, a scan_lockup_own_<n> nor a spare flop's own")
             problems += latch_problems(chain, name, master, root, inversions)
     return problems
 
