@@ -11,10 +11,16 @@
 # +146.0, +146.3 and +146.3 ps against +139.1 ps, the top's clock tree and
 # global route +88.5 and +89.3 ps against +80.0 ps (+78.7 ps in release run
 # 7). Each margin is rounded to 5 ps.
-PCC_SETUP_MARGIN_partition_place = 5
+# Run spares-1 added the spare cells and moved three stages: the partition's
+# placement (+130.4 ps, a chain now ends on a loaded flop far from its
+# scan_out pin, which the tree's repair mends) and global route (+143.6 ps)
+# against +141.6 ps at sign-off, and the top's placement (+101.6 ps)
+# against +77.2 ps. Their margins are set from that run; the others read
+# within 2.5 ps of their old values.
+PCC_SETUP_MARGIN_partition_place = -10
 PCC_SETUP_MARGIN_partition_cts = 5
-PCC_SETUP_MARGIN_partition_grt = 5
-PCC_SETUP_MARGIN_top_place = 20
+PCC_SETUP_MARGIN_partition_grt = 0
+PCC_SETUP_MARGIN_top_place = 25
 PCC_SETUP_MARGIN_top_cts = 10
 PCC_SETUP_MARGIN_top_grt = 10
 

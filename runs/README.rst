@@ -460,6 +460,26 @@ tool's lines, the diagnosis and the fix.
      - 0
      - 20,849
      - 67.6% at the start
+   * - spares-1, partition
+     - partition with 224 spare cells (``ae6172f``)
+     - sign-off: SIGNOFF PASS, 28 passed
+     - +141.6
+     - 0
+     - +14.1 (sign-off)
+     - 0
+     - 0
+     - 21,598 besides 9 memories
+     - 52.2% with the spares
+   * - spares-1, top
+     - top with 128 spare cells and the scan inputs' spacing in the ECO (``acf55c7``)
+     - sign-off: 28 passed, ``drc`` failed (M5.W.3, 2 markers); flat timing, scan shift and level targets pass
+     - +77.2
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 2
+     - 20,891
+     - 67.6% at the start
 
 Records
 -------
@@ -497,3 +517,4 @@ Records
 * ``release-7.rst``: make signoff from an empty build folder at ``41f1535`` (release 1.1); SIGNOFF PASS at both levels
 * ``margins-1.rst``: the top's placement estimate with the latches clocked ahead, the margins set from it, and the ECO's hold target of 14 ps
 * ``release-8.rst``: make signoff from an empty build folder at ``dc516a7`` (release 1.2); SIGNOFF PASS at both levels
+* ``spares-1.rst``: spare cells at both levels, three partition and two top attempts, the margins of release 1.3, the top's open M5 width marker
