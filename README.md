@@ -32,6 +32,14 @@ buffers instead of 2,570), and takes the benches with tests for release
 commit `41f1535`, release run 7 (`runs/release-7.rst`), and release 1.0
 commit `74888e9`, release runs 5 and 6.
 
+The head of main adds spare cells to both levels for later changes in
+metal alone (specification, Spare cells; `make spare-lists`,
+`make instance-counts`). Run spares-1 (`runs/spares-1.rst`) built them:
+the partition signs off (28 passed), and the top passes every check but
+`drc`, which finds two M5 width markers at partition 1's clock delivery
+buffer. That is open, and release 1.3 has not been made; the release
+figures below stay release 1.2's.
+
 Three items of the specification stay open and are listed in
 `signoff/pending`, each with its figure, cause and attempts: the
 partition's outline is 2.45:1 against about 3:1 (the memories fix its
