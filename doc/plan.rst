@@ -605,8 +605,12 @@ along the column's east edge with a repeater wherever a wire would be
 longer than 130 um, six buffers from the port to each pin. Every branch
 has the same buffers and the same wire lengths, so the eight partitions
 arrive together. The delivery's nets take a non-default rule of double
-spacing, and of double width on M5 and M7, where its long upright wires
-run, and its repeaters stand 1 um east of its nodes.
+spacing, and of triple width on M5 and M7, where its long upright wires
+run, and its repeaters stand 1 um east of its nodes. The width is an odd
+multiple of the minimum because the kit's rules M5.W.3 and M7.W.3 forbid an
+even multiple on a short piece: at double width, run spares-1 failed
+M5.W.3 on a 0.29 um piece of M5 that joined M4 to M6 beside partition 1's
+clock pin.
 At the default width its wires ran on neighbouring M5 tracks, where a
 branch going down and the next level going back up share 92 um, and the
 extraction of run top-route-5 put 15 fF of coupling at the far end of each

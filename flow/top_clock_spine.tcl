@@ -32,9 +32,14 @@
 # where a branch going down and the next level going back up share 92 um:
 # extraction put 15 fF of coupling at the far end of a 1.7 kohm wire, 28 ps
 # a segment. The delivery's nets therefore take a rule of double spacing,
-# and of double width on the upright layers M5 and M7, where the long
-# wires run, which halves their resistance; the repeaters stand in a column
-# of their own east of the nodes. At double width a BUFx12f drives 130 um.
+# and of triple width on the upright layers M5 and M7, where the long
+# wires run, which cuts their resistance to a third; the repeaters stand in
+# a column of their own east of the nodes. At double width a BUFx12f drove
+# 130 um. The width is an odd multiple of the minimum, because the deck
+# forbids even multiples on any piece of M5 or M7 shorter than its width
+# limit (M5.W.3, M7.W.3): in run spares-1 the router joined M4 to M6
+# through a 0.29 um piece of M5 at double width, which failed M5.W.3, and at
+# triple width a wire still blocks only one track on either side.
 # Double width on M4 as well left 39 shapes that were not rectangles where
 # the delivery's wires turned (Rect Only, run top-route-8), which the
 # router could not repair.
@@ -219,7 +224,7 @@ proc pcc_spine_build {} {
   set dbu [$block getDbUnitsPerMicron]
   set latches [pcc_spine_latches]
   if {[$block findNonDefaultRule clkspine_rule] eq "NULL"} {
-    create_ndr -name clkspine_rule -spacing {M2:M7 *2} -width {M5 *2 M7 *2}
+    create_ndr -name clkspine_rule -spacing {M2:M7 *2} -width {M5 *3 M7 *3}
   }
   foreach clock {clk_core clk_ring} {
     set count 0
