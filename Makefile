@@ -12,6 +12,7 @@ include flow/views.mk
 -include scripts/checks.mk
 -include scripts/level_targets.mk
 -include scripts/correlation.mk
+-include eco/eco.mk
 
 # landing checks, the test command
 check:

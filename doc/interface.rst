@@ -130,13 +130,15 @@ Outputs marked "valid only" are 0 in every cycle in which their valid is 0.
      - 9
      - ``clk_core``
      - 0
-     - Sum of the eight partitions' cluster counts, 0 to 256. Valid only
+     - Sum of the cluster counts of the partitions that ``LUMI_MASK``
+       lets in, 0 to 256. Valid only
    * - ``lumi_truncated``
      - out
      - 1
      - ``clk_core``
      - 0
-     - Some partition truncated that crossing. Valid only
+     - Some partition that ``LUMI_MASK`` lets in truncated that crossing.
+       Valid only
    * - ``ro_valid``
      - out
      - 1
@@ -533,8 +535,24 @@ count. Otherwise the count is added to the bin and ``hist_valid`` stays 0.
 Every bin is 0 after the sweep that follows a core reset.
 
 At the top, in cycle d + 40 for the deadline d of crossing x, ``lumi_valid``
-is 1 with ``lumi_bx`` = x, ``lumi_clusters`` the sum of the eight partitions'
-``xcnt_clusters``, and ``lumi_truncated`` the OR of their ``xcnt_truncated``.
+is 1 with ``lumi_bx`` = x, ``lumi_clusters`` the sum of ``xcnt_clusters``
+over the partitions whose bit of ``LUMI_MASK`` is 1, and ``lumi_truncated``
+the OR of their ``xcnt_truncated``. A partition whose bit is 0 counts as 0
+clusters and no truncation. The mask changes no other output: ``lumi_valid``
+and ``lumi_bx`` come for every crossing as before, and the histogram and the
+readout bins hold every partition's counts.
+
+The adder takes the mask as it stands in cycle d + 38. A write of
+``LUMI_MASK`` that reaches the register block in cycle w (as in Register reads
+and counter updates) sets the register from cycle w + 1, so it acts on every
+crossing whose deadline d is at or after w - 37. The first report that carries
+the new mask is therefore the first ``lumi_valid`` at or after cycle w + 3,
+and every earlier report carries the old one.
+
+Cycle w is not visible at the pins. The node performs the write several
+``clk_ring`` cycles before it sends its answer, so every report after the
+write's ``ring_rsp_valid`` carries the new mask, and a report between the
+take and the answer may carry either mask.
 
 Readout packet
 --------------
@@ -578,7 +596,7 @@ d0 + 40. The flags are:
      - Nibble k was ended early by a ``ttc_oc0``
    * - 3
      - A luminosity report of a crossing of nibble k had ``lumi_truncated``
-       = 1
+       = 1, so a partition that ``LUMI_MASK`` leaves out cannot set it
    * - 7:4
      - Never, always 0
 
@@ -767,6 +785,17 @@ Registers of the top (node 0)
      - RO
      - 0
      - Number of the nibble in progress, wrapping at 65536
+   * - 0x0007
+     - ``LUMI_MASK``
+     - 7:0
+     - RW
+     - 0xFF
+     - Bit p lets partition p's crossing counts into ``lumi_clusters`` and
+       ``lumi_truncated`` (see Crossing counts and histogram)
+
+``LUMI_MASK`` comes with release 1.4, as a change in metal on release 1.3's
+top. On a release 1.3 chip, address 0x0007 is outside the map and every
+partition is counted.
 
 Registers of a partition (node p+1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -936,6 +965,9 @@ Where requests meet
    * - A ring read of a counter that changes in the same cycle
      - The value before that cycle's update (see Register reads and counter
        updates)
+   * - A write of ``LUMI_MASK`` while crossings are reported
+     - No report is dropped or moved. Each carries the old or the new mask,
+       as Crossing counts and histogram gives
    * - A write of ``NIBBLE_ORBITS_M1`` and a nibble start
      - The nibble that starts takes the value that the register holds in its
        first cycle

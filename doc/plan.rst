@@ -910,6 +910,61 @@ cycle + 64. The
 upper half looks like a done word, so that a node which passes part of an
 addressed frame on stops the master's time-out count and fails the read.
 
+Release 1.4 adds ``LUMI_MASK`` as a change in metal on release 1.3's top,
+so ``rtl/``, ``model/``, ``tb/`` and ``tests/`` stay frozen and the change is
+kept as three patches in ``eco/lumi_mask/``. ``make eco-source``
+copies the four folders to ``build/eco/source``, applies the patches there
+and writes the top's cases with the patched model. It does so again whenever
+a patch or a frozen file changes. Of the top's cases only ``ring`` differs
+from the frozen one, because its write and read of address 0x0007 now answer
+status 0, and ``lumi_mask`` is new.
+
+The patched bench adds the run ``lumi_mask``, the twelfth, which is as many
+as the sign-off command takes. It runs at ``+core_per_ring=16`` and reads its
+cases from the copy (``+cases``). The model applies a mask write at once and
+the RTL somewhere in the ring transfer, so the bench compares no output for
+600 cycles after each mask write. The run has three epochs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Epoch
+     - Checks
+   * - registers
+     - Reset value 0xFF, read-back of a write with its unused bits set,
+       status 0 for the writes and status 1 at 0x0008. Under random load
+       with partition 5 truncating, the mask at 0 and then at 0xA5, with
+       every report compared with the model. A core reset under load, after
+       which the mask reads 0xFF and the reports hold every partition again
+   * - bits
+     - Nibbles of one orbit. Each bit alone for 2,200 cycles, first with the
+       even partitions truncating and then the odd ones, so that every bit's
+       clusters and truncation reach ``lumi_*`` by themselves, with every
+       report compared with the model. Then every partition truncates
+       through nibble 1 with the mask at 0, and that nibble's packet must
+       carry flag 3 at 0, while nibble 0's carries it at 1
+   * - timing
+     - Every partition sends one cluster a crossing. The bench drives
+       ``ttc_bc0`` off phase in every cycle, so that ``SYNC_ERRORS`` counts
+       one a cycle, and two reads of it give the core cycle in which a ring
+       access reaches node 0's registers after the take. It then takes mask
+       writes at edges that make them reach the registers 1, 2, 3 or 4
+       cycles before a report. The report must carry the new mask after 3
+       and 4 cycles and the old one after 1 and 2, and the report after it
+       the new one. The takes come 16 cycles apart, so one timebase start
+       reaches only one parity, and the epoch restarts the timebase after a
+       core reset an odd number of cycles later. The read after that reset
+       must give 0xFF
+
+``make eco-bench`` runs all twelve runs on the patched copy with Verilator
+and the kit's models of the latch and the clock gate, as the reset check
+takes them. ``make eco-tests-unpatched`` runs the patched bench on the frozen
+RTL, where ``lumi_mask`` and ``ring`` must fail and the ten other runs must
+pass (``runs/excerpts/eco-tests-unpatched.txt``). The gate-level change in
+metal, its own sign-off configuration and the coverage and mutant runs on
+the patched RTL are not made yet.
+
 The scan path between the partition copies cannot be seen at the top's
 ports, because the partition's RTL ties its ``scan_out`` low. You run it
 with ``make scan-path-rtl``, which simulates the RTL in Icarus with the

@@ -116,6 +116,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make integration-tables PCC_TABLES_RUN=NAME` | measures the integration guide's tables again on a build folder (`PCC_TABLES_BUILD`, default `build`) and writes each as a reStructuredText file in `build/checks_own/integration`; a missing database, report or log, or a figure it cannot read, fails the target |
 | `make survivor-proofs` | SymbiYosys proofs that the partition's second-draw mutant survivors 90 and 104 change no output of their module while boundaries are at least 22 cycles apart; a time-out or an undecided proof fails |
 | `make cases` | the directed test cases, from the reference models |
+| `make eco-source`, `make eco-bench`, `make eco-tests-unpatched` | the luminosity mask planned as a change in metal on the top (`LUMI_MASK`, specification, Registers of the top): a copy of `rtl/`, `model/`, `tb/` and `tests/` in `build/eco/source` with the patches of `eco/lumi_mask/` applied and the top's cases written by the patched model; the top's bench on that copy (12 runs, `lumi_mask` new); and the patched bench on the frozen RTL, where `lumi_mask` and `ring` must fail and the rest pass. The change in metal itself is not made yet |
 
 Every stage keeps its database under `build/flow` and runs again only when
 the content of its inputs changes. Runs repeat exactly only at a fixed
