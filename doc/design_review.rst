@@ -346,3 +346,13 @@ the sign-off runs of both levels and their own checks.
        patched RTL cover the new logic, and CI runs the change's coverage
        and mutants checks too.
      - The change's bench, coverage and mutants checks in CI (release 1.4).
+   * - L9
+     - A non-default rule of twice the minimum width on M5 or M7 breaks the
+       kit's rules M5.W.3 and M7.W.3 wherever the router draws a piece of
+       that layer shorter than the layer's width limit, as when it joins M4
+       to M6 through a short stretch of M5; the router does not know the
+       rule. Run spares-1 failed ``drc`` so beside partition 1's clock pin.
+     - high
+     - The top's clock delivery takes three times the minimum width on M5
+       and M7, an odd multiple (specification, Clocking).
+     - The top's sign-off ``drc`` check on every run after the change.

@@ -123,6 +123,10 @@ twice the minimum width. Release run 8's delivery had no such jog. This is
 open: the release run needs a delivery rule or a route that draws no
 horizontal M5 at an even multiple of the width.
 
+The delivery's rule now takes three times the minimum width on M5 and M7,
+an odd multiple that M5.W.3 and M7.W.3 allow on a short piece (commit
+``2613cdf``, design review row L9); the release run is made after it.
+
 Margins
 -------
 
