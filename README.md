@@ -117,6 +117,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make survivor-proofs` | SymbiYosys proofs that the partition's second-draw mutant survivors 90 and 104 change no output of their module while boundaries are at least 22 cycles apart; a time-out or an undecided proof fails |
 | `make cases` | the directed test cases, from the reference models |
 | `make eco-source`, `make eco-bench`, `make eco-tests-unpatched` | the luminosity mask planned as a change in metal on the top (`LUMI_MASK`, specification, Registers of the top): a copy of `rtl/`, `model/`, `tb/` and `tests/` in `build/eco/source` with the patches of `eco/lumi_mask/` applied and the top's cases written by the patched model; the top's bench on that copy (12 runs, `lumi_mask` new); and the patched bench on the frozen RTL, where `lumi_mask` and `ring` must fail and the rest pass. The change in metal itself is not made yet |
+| `make eco-choose-test` | the spare chooser of that change (`eco/choose_spares.py`) on the hand-written inputs in `eco/tests/choose_spares`: it picks by kind, clock and distance, and must refuse a bad map for a flip-flop on `clk_ring` taken for a `clk_core` register, a spare of the wrong kind and a spare taken twice |
 
 Every stage keeps its database under `build/flow` and runs again only when
 the content of its inputs changes. Runs repeat exactly only at a fixed
