@@ -37,8 +37,19 @@ metal alone (specification, Spare cells; `make spare-lists`,
 `make instance-counts`). Run spares-1 (`runs/spares-1.rst`) built them:
 the partition signs off (28 passed), and the top passes every check but
 `drc`, which finds two M5 width markers at partition 1's clock delivery
-buffer. That is open, and release 1.3 has not been made; the release
-figures below stay release 1.2's.
+buffer, where the delivery's rule of twice the minimum width met the kit's
+rule against even multiples on a short piece. The delivery now takes three
+times the minimum width on M5 and M7 (commit `2613cdf`; design review row
+L9); a top rebuilt from its clock tree step at that commit routed with no
+violation and draws the same short piece at 72 nm, an odd multiple. Its
+sign-off `drc` has not been run yet, and release 1.3 has not been made, so
+the release figures below stay release 1.2's.
+
+The head also holds the first parts of the luminosity mask, planned as a
+change in metal on the top with those spares: the RTL, model and bench
+patches with their bench runs (`make eco-bench`,
+`make eco-tests-unpatched`) and the spare chooser (`make eco-choose-test`).
+The change in metal itself is not made.
 
 Three items of the specification stay open and are listed in
 `signoff/pending`, each with its figure, cause and attempts: the
