@@ -146,3 +146,24 @@ Not run
 The release run, ``signoff run --release``, correlation record 1 and the
 integration tables were not run on this trial. The top's ``drc`` failure
 above stays open.
+
+Run spares-2
+------------
+
+Run spares-2 rebuilt the top of spares-1 from placement to detailed route
+at ``2613cdf``, with the same partition views, at 8 threads. Global route
+read +86.2 ps setup and +12.1 ps hold with no overflow (+86.9 ps setup on
+spares-1), and detailed route ended with 0 violations. The route writes the
+piece that failed M5.W.3 at 72 nm, three times the minimum:
+
+.. code-block:: text
+
+   - clkspine_clk_core_leaf_u_partition_1_out ...
+         NEW M5 ( 218172 568092 36 ) ( * 568332 36 )
+
+Every upright M5 and M7 piece of the route that the DEF gives was checked
+by a scratch script for a width that is an even multiple of the minimum on
+a piece shorter than the rule's limit, and none was found. The ECO stage,
+the GDS and the sign-off ``drc`` check were not run on spares-2; the
+release run is the first to run them at this commit.
+

@@ -40,8 +40,8 @@ the partition signs off (28 passed), and the top passes every check but
 buffer, where the delivery's rule of twice the minimum width met the kit's
 rule against even multiples on a short piece. The delivery now takes three
 times the minimum width on M5 and M7 (commit `2613cdf`; design review row
-L9); a top rebuilt from its clock tree step at that commit routed with no
-violation and draws the same short piece at 72 nm, an odd multiple. Its
+L9); run spares-2, a top rebuilt from placement at that commit, routed
+with no violation and draws the same short piece at 72 nm, an odd multiple. Its
 sign-off `drc` has not been run yet, and release 1.3 has not been made, so
 the release figures below stay release 1.2's.
 
