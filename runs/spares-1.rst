@@ -161,9 +161,12 @@ piece that failed M5.W.3 at 72 nm, three times the minimum:
    - clkspine_clk_core_leaf_u_partition_1_out ...
          NEW M5 ( 218172 568092 36 ) ( * 568332 36 )
 
-Every upright M5 and M7 piece of the route that the DEF gives was checked
-by a scratch script for a width that is an even multiple of the minimum on
-a piece shorter than the rule's limit, and none was found. The ECO stage,
+A scratch script read every M5 and M7 piece of the 36 delivery nets in the
+DEF and flagged a piece whose horizontal width is an even multiple of the
+minimum and whose height is under the rule's limit. It ignores the via pads
+that may merge with a piece, so it flags more than the deck: on spares-1's
+routed top it flagged 4 pieces, among them the one that failed. On spares-2
+it flagged none of 60. Wires of the other nets were not read. The ECO stage,
 the GDS and the sign-off ``drc`` check were not run on spares-2; the
 release run is the first to run them at this commit.
 
