@@ -121,8 +121,8 @@ def main():
             for near in fields[4:]:
                 if near == "clock":
                     break
-                if near not in netlist.instances:
-                    fail(f"{where}: near instance {near} is not in the netlist")
+                if near not in netlist.instances and near not in cells:
+                    fail(f"{where}: near instance {near} is neither in the netlist nor a cell named above")
             cells[name] = spare
             used_spares[spare] = name
 

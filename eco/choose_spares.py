@@ -20,7 +20,11 @@ near spare ahead of one that drives a single new gate. Ties go to the cell
 named first. The matching is then improved by moving a cell to a free spare
 or swapping two cells of a kind wherever that shortens the change's nets,
 measured as the half perimeter of each net's pins (the existing pins from
-the DEF's NETS section, after the change's disconnects). With --check, a given map is read instead and every row is
+the DEF's NETS section, after the change's disconnects). A cell whose near
+list names a spare or another new cell keeps its matched spare, as does
+every buffer and inverter, and a cell
+near another new cell is placed last, at the free spare of its kind nearest
+that cell. With --check, a given map is read instead and every row is
 checked. Either way the script fails on a spare of another kind than the
 cell asks for, a flip-flop on another clock than the register's, a spare
 used twice or listed as used by an earlier change, a spare that the list
@@ -258,8 +262,8 @@ def wire_length(nets, chosen, spares, positions):
     return total
 
 
-def improve(groups, chosen, spares, nets, positions):
-    """Move or swap cells of a group while that shortens the nets they are on."""
+def improve(groups, chosen, spares, nets, positions, held=frozenset()):
+    """Move or swap cells of a group while that shortens the nets they are on, leaving the held cells."""
     on = {}
     for net, members in nets.items():
         for cell in members["cells"]:
@@ -273,8 +277,10 @@ def improve(groups, chosen, spares, nets, positions):
         improved = False
         for members, free in groups:
             for cell in members:
-                options = [("swap", other) for other in members if other != cell] + [("move", spare) for spare in free
-                                                                                     if spare not in chosen.values()]
+                if cell in held:
+                    continue
+                options = [("swap", other) for other in members if other != cell and other not in held] + [
+                    ("move", spare) for spare in free if spare not in chosen.values()]
                 for kind, option in options:
                     pair = [cell] + ([option] if kind == "swap" else [])
                     before = local(pair)
@@ -341,7 +347,17 @@ def main():
     used = read_used(args.used)
     nets = read_nets(args.change, cells, args.def_file)
     members = {instance for net in nets.values() for instance, pin in net["pins"]}
-    positions = read_positions(args.def_file, {n for c in cells for n in c["near"]} | set(spares) | members)
+    names = {cell["name"] for cell in cells}
+    positions = read_positions(args.def_file, {n for c in cells for n in c["near"] if n not in names} | set(spares) | members)
+
+    # A cell near another new cell follows it into its group, and a cell
+    # near a spare or a new cell keeps its place while the others move.
+    # Repeaters keep their place too, because a shorter half perimeter
+    # moves a repeater to the far end of its wire, where it drives nothing.
+    followers = [cell for cell in cells if any(near in names for near in cell["near"])]
+    held = {cell["name"] for cell in cells
+            if cell["kind"] in ("buf", "inv") or any(near in names or near in spares for near in cell["near"])}
+    leaders = [cell for cell in cells if cell not in followers]
     for name, spare in spares.items():
         if abs(positions[name][0] - spare["x"]) > 0.001 or abs(positions[name][1] - spare["y"]) > 0.001:
             fail(f"{name} stands at {positions[name]} in the DEF and at ({spare['x']}, {spare['y']}) in the spare list")
@@ -361,6 +377,9 @@ def main():
             if fields[0] in given:
                 errors.append(f"{args.check}:{number}: cell {fields[0]} is mapped twice")
             given[fields[0]] = fields[1]
+        for name, spare_name in given.items():
+            if name in names and spare_name in spares:
+                positions[name] = (spares[spare_name]["x"], spares[spare_name]["y"])
         for cell in cells:
             if cell["name"] not in given:
                 errors.append(f"cell {cell['name']} has no spare in {args.check}")
@@ -375,7 +394,7 @@ def main():
     else:
         weights = read_weights(args.change, cells)
         groups = {}
-        for cell in cells:
+        for cell in leaders:
             groups.setdefault((cell["kind"], cell["clock"]), []).append(cell)
         chosen = {}
         matched = []
@@ -397,9 +416,31 @@ def main():
             matched.append(([cell["name"] for cell in members], free))
         if not errors:
             before = wire_length(nets, chosen, spares, positions)
-            moves = improve(matched, chosen, spares, nets, positions)
+            moves = improve(matched, chosen, spares, nets, positions, held)
             print(f"{PREFIX}: nets of the change {before:.0f} um after the matching, "
                   f"{wire_length(nets, chosen, spares, positions):.0f} um after {moves} moves and swaps")
+
+        # Place each follower at the free spare of its kind nearest its cells
+        pending = list(followers)
+        while pending and not errors:
+            ready = [cell for cell in pending if all(near not in names or near in chosen for near in cell["near"])]
+            if not ready:
+                errors.append(f"cells {', '.join(cell['name'] for cell in pending)} follow each other in a loop")
+                break
+            for cell in ready:
+                for near in cell["near"]:
+                    if near in names:
+                        positions[near] = (spares[chosen[near]]["x"], spares[chosen[near]]["y"])
+                x, y = centre(cell, positions)
+                free = [name for name, spare in spares.items()
+                        if spare["kind"] == cell["kind"] and (cell["kind"] != "dff" or spare["clock"] == cell["clock"])
+                        and name not in used and name not in chosen.values()]
+                if not free:
+                    errors.append(f"no free {cell['kind']} spare for {cell['name']}")
+                    pending = []
+                    break
+                chosen[cell["name"]] = min(free, key=lambda name: (math.hypot(spares[name]["x"] - x, spares[name]["y"] - y), name))
+                pending.remove(cell)
         for cell in cells:
             if cell["name"] not in chosen:
                 continue
@@ -417,6 +458,9 @@ def main():
     lines = [f"# Generated by eco/choose_spares.py from {Path(args.change).name} and {Path(args.spares).name}; do not edit",
              "# cell spare kind cell_type x_um y_um clock distance_um"]
     distances = []
+    for cell, spare_name in rows:
+        spare = spares[spare_name]
+        positions[cell["name"]] = (spare["x"], spare["y"])
     for cell, spare_name in rows:
         spare = spares[spare_name]
         x, y = centre(cell, positions)

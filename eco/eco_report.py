@@ -248,7 +248,9 @@ def main():
     out(f"| tie nets left by spare inputs | {len(tie)} | {sum(tie.values())} |")
     out(f"| joined (existing nets given new loads) | {len(joined)} | {sum(joined.values())} |")
     out(f"| created | {len(new_nets)} | {sum(1 for m in moves if m[3] in new_nets)} |")
-    out(f"| rerouted (every net above) | {len(changed)} | |")
+    kept = [line.split()[0] for line in Path(work / "joined_nets.txt").read_text().splitlines() if line.strip()]
+    out(f"| joined nets that keep their base wiring and gain a routed branch | {len(kept)} | |")
+    out(f"| routed again from their pins (every other net above) | {len(changed) - len(kept)} | |")
     out("\nCut: " + ", ".join(f"`{name}` ({count})" for name, count in sorted(cut.items())))
     out("\nJoined: " + ", ".join(f"`{name}` ({count})" for name, count in sorted(joined.items())))
     print(f"{PREFIX}: {len(cut)} nets cut, {len(joined)} joined, {len(new_nets)} created, {len(changed)} rerouted")
@@ -322,7 +324,7 @@ def main():
         elif layer not in allowed and added_count:
             problems.append(f"DEF layer {layer} has {added_count} new statements, outside {allowed_range} and the pins' M1")
         elif layer not in allowed:
-            out(f"\n{layer} lost the old wiring of {', '.join(f'`{name}`' for name in sorted(nets))}, which was rerouted lower.")
+            problems.append(f"DEF layer {layer} lost wiring of {', '.join(sorted(nets))}, outside {allowed_range}")
 
     # Layers in the GDS
     print(f"{PREFIX}: comparing {base}/6_final.gds and {eco}/6_final.gds")
@@ -348,8 +350,8 @@ def main():
         for layer in layers:
             if layer.startswith("V"):
                 gds_changed.append(layer)
-                if added_count and layer not in allowed:
-                    problems.append(f"GDS via {via} added on {layer}, outside {allowed_range}")
+                if (added_count or removed_count) and layer not in allowed:
+                    problems.append(f"GDS via {via} changed on {layer}, outside {allowed_range}")
                 if layer in HELD_LAYERS:
                     problems.append(f"GDS via {via} on {layer} changed, which must never change")
     print(f"{PREFIX}: GDS layers changed: {' '.join(sorted(set(gds_changed))) or 'none'}")
@@ -361,8 +363,8 @@ def main():
         layer = name.split()[0]
         if (removed_count or added_count) and layer in HELD_LAYERS:
             problems.append(f"GDS layer {layer} changed, which must never change")
-        elif added_count and layer not in allowed:
-            problems.append(f"GDS layer {layer} has {added_count} new polygons, outside {allowed_range}")
+        elif (added_count or removed_count) and layer not in allowed:
+            problems.append(f"GDS layer {layer} has {added_count} new and {removed_count} lost polygons, outside {allowed_range}")
 
     # Routing
     result = dict(line.split(None, 1) for line in (work / f"route_{tag.replace('-', '_')}.result").read_text().splitlines())

@@ -58,6 +58,8 @@ for name in new_nets:
     created[name] = odb.dbNet_create(block, name)
 
 changed = {}
+gained = {}
+lost = set()
 for instance_name, pin, old_name, new_name in moves:
     instance = find(block.findInst, instance_name)
     if instance is None:
@@ -74,12 +76,15 @@ for instance_name, pin, old_name, new_name in moves:
         if old_net is None or current is None or current.getName() != old_net.getName():
             fail(f"{instance_name}/{pin} is on {current.getName() if current else 'no net'}, the edits expect {old_name}")
         changed[old_net.getName()] = old_net
+        lost.add(old_net.getName())
     new_net = None
     if new_name != "-":
         new_net = created.get(new_name) or find(block.findNet, new_name)
         if new_net is None:
             fail(f"no net {new_name} for {instance_name}/{pin}")
         changed[new_net.getName()] = new_net
+        if new_name not in created:
+            gained.setdefault(new_net.getName(), []).append((instance.getName(), pin))
 
     # Lift dont_touch from the spare and its tie net for the move, and set it
     # again after, so that they stay as protected as the free spares.
@@ -109,9 +114,21 @@ for name in released:
 if released:
     print(f"{PREFIX}: {len(released)} held nets released: {' '.join(released)}")
 
-# Clear the wiring of every changed net
+# Keep the wiring of every net that only gains loads
+# Such a net keeps every shape of the base, and only a branch to its new
+# pins is routed, so that its wiring above the routed layers stays.
+joined = {name: pins for name, pins in gained.items()
+          if name not in lost and name not in released and changed[name].getWire() is not None}
+with open(os.path.join(work, "joined_nets.txt"), "w") as handle:
+    for name, pins in sorted(joined.items()):
+        handle.write(" ".join([name] + [f"{instance}:{pin}" for instance, pin in pins]) + "\n")
+print(f"{PREFIX}: {len(joined)} joined nets keep their wiring")
+
+# Clear the wiring of every other changed net
 cleared = 0
 for name, net in sorted(changed.items()):
+    if name in joined:
+        continue
     if net.isSpecial():
         fail(f"changed net {name} is a special net")
     held = net.isDoNotTouch()

@@ -28,8 +28,10 @@ for layers in $ECO_LAYER_RANGES; do
         # A held wire can cover every access point of a spare's pin, since
         # the pin was tied or open when the base was routed.
         [ -f "$work/route_$tag.drc" ] || { echo "eco route: FAIL no violation report for $layers"; exit 1; }
+        # A joined net is held with its base wiring, so it can be released too.
+        cut -d' ' -f1 "$work/joined_nets.txt" | grep -vxFf - "$work/changed_nets.txt" > "$work/route_cleared.txt" || true
         grep -o 'net:[^ ]*' "$work/route_$tag.drc" | sed 's/^net://' | sort -u \
-            | grep -vxFf "$work/changed_nets.txt" > "$work/route_held.txt" || true
+            | grep -vxFf "$work/route_cleared.txt" | grep -v '^eco_branch_' > "$work/route_held.txt" || true
         new=$(grep -vxFf "$release" "$work/route_held.txt" || true)
         if [ -z "$new" ]; then
             echo "eco route: layers $layers leave violations on the changed nets alone"

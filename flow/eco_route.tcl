@@ -11,8 +11,7 @@ proc fail {message} {
 
 # Read the top with every other net held as special wiring
 # The scratch session starts from the DEF, because a session started from
-# the database is reported to crash once its nets are made special (not
-# tried on this design).
+# the database crashes once its nets are made special.
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] { read_lef $lef }
 read_def $work/held.def

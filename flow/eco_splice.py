@@ -48,7 +48,8 @@ def via_in_target(via):
 
 
 def read_routed_nets(path, names):
-    """Wiring text of the named nets from the routed DEF's NETS section."""
+    """Wiring text of the named nets from a DEF's NETS section, names compared without escapes."""
+    wanted = {name.replace("\\", ""): name for name in names}
     entries = {}
     inside = False
     entry = []
@@ -67,9 +68,9 @@ def read_routed_nets(path, names):
                 entry.append(line)
             if line.rstrip().endswith(";"):
                 text = " ".join(entry)
-                name = text.split()[1]
-                if name in names:
-                    entries[name] = text
+                name = text.split()[1].replace("\\", "")
+                if name in wanted:
+                    entries[wanted[name]] = text
     return entries
 
 
@@ -159,10 +160,16 @@ def shapes(net):
 # reader does, because the Python wire decoder cannot return a patch's
 # offsets. The routed database serves for new vias and for the check below.
 routed_def = os.path.join(work, f"routed_{layers.replace('-', '_')}.def")
-texts = read_routed_nets(routed_def, set(changed))
+branches = {}
+for line in open(os.path.join(work, "branches.txt")).read().splitlines():
+    branch, name, anchor = line.split()
+    branches[name] = branch
+texts = read_routed_nets(routed_def, set(changed) | set(branches.values()))
 copied = 0
 elements = 0
 for name in changed:
+    if name in branches:
+        continue
     source_net = source.findNet(name)
     target_net = target.findNet(name)
     if source_net is None or target_net is None:
@@ -182,8 +189,34 @@ for name in changed:
     copied += 1
 print(f"{PREFIX}: wiring of {copied} nets spliced from {routed_def}, {elements} points, vias and patches")
 
+# Add each branch to the base wiring of its joined net
+# The joined net is written again from the patched DEF's text with the
+# branch's paths after it, so every base shape stays as it was.
+patched_texts = read_routed_nets(os.path.join(work, "patched.def"), set(branches))
+expected = {}
+for name, branch in sorted(branches.items()):
+    target_net = target.findNet(name)
+    if name not in patched_texts or "+ ROUTED " not in patched_texts[name]:
+        fail(f"joined net {name} has no wiring in patched.def")
+    if branch not in texts or "+ ROUTED " not in texts[branch]:
+        fail(f"branch {branch} of {name} has no wiring in {routed_def}")
+    base_wiring = patched_texts[name].split("+ ROUTED ", 1)[1].rstrip().rstrip(";")
+    branch_wiring = texts[branch].split("+ ROUTED ", 1)[1].rstrip().rstrip(";")
+    expected[name] = sorted(shapes(target_net) + shapes(source.findNet(branch)))
+    held = target_net.isDoNotTouch()
+    target_net.setDoNotTouch(False)
+    odb.dbWire_destroy(target_net.getWire())
+    elements += encode(name, f"+ ROUTED {base_wiring} NEW {branch_wiring} ;", target_net)
+    target_net.setDoNotTouch(held)
+print(f"{PREFIX}: {len(branches)} joined nets keep their base wiring and gain a branch")
+
 # Check that every spliced net draws the routed shapes exactly
+for name, shapes_expected in expected.items():
+    if shapes(target.findNet(name)) != shapes_expected:
+        fail(f"{name}: the base wiring and the branch differ from the spliced net")
 for name in changed:
+    if name in branches:
+        continue
     routed = shapes(source.findNet(name))
     spliced = shapes(target.findNet(name))
     if routed != spliced:

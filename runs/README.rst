@@ -520,6 +520,16 @@ tool's lines, the diagnosis and the fix.
      - 20 (sign-off ``routing``)
      - 20,883
      - 67.6% at the start
+   * - lumi-mask-2, top
+     - joined nets keep their base wiring, spare repeaters on the nets across the strip, 67 spares
+     - routed (router 0 violations); cheap sign-off checks: ``frozen`` 17 of 17, ``slack`` and ``equiv`` pass, ``electrical`` fails (21 slew pins)
+     - +78.1 (whole top)
+     - 0
+     - +8.9 (sign-off)
+     - not run
+     - not run
+     - 20,883
+     - 67.6% at the start
 
 Records
 -------
@@ -560,3 +570,4 @@ Records
 * ``spares-1.rst``: spare cells at both levels, three partition and two top attempts, the margins of release 1.3, the top's open M5 width marker
 * ``release-9.rst``: make signoff from an empty build folder at ``2613cdf`` (release 1.3, the spare cells); SIGNOFF PASS at both levels
 * ``lumi-mask-1.rst``: the luminosity mask in metal on release run 9's routed top, its first layout and sign-off trial; slew, M5 and routing spacing open
+* ``lumi-mask-2.rst``: joined nets keep their base wiring and the nets across the strip get spare repeaters; M5 and above held, 21 slew pins open

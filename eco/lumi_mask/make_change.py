@@ -100,6 +100,21 @@ expect(cell_of(regs + "_0422_"), "NOR2", {"A": high_address, "B": regs + "_0421_
 lines = []
 add = lines.append
 
+# Spare groups of the far bits
+# Five spare groups stand near the register block and the adder, so three
+# bits take their flip-flop, AOI22, OAI22 and count enable from the far
+# groups along the strip. Their cells are held to the group by naming its
+# tie cell as the near instance, and their repeaters follow them.
+far_groups = {1: "spare_06", 5: "spare_07", 7: "spare_05"}
+
+
+def buffered(name, kind, near, source, loads_net):
+    """A repeater of the given kind from source to a new net loads_net."""
+    add(f"cell {name} {kind} near {near}")
+    add(f"net {loads_net}")
+    add(f"connect {name} A {source}")
+    add(f"connect {name} Y {loads_net}")
+
 # Decode of address 0x0007
 status_near = status_flop
 add("# decode of address 0x0007 from the existing terms")
@@ -109,7 +124,7 @@ add(f"cell load_n or2 near {status_near}")
 add(f"cell load inv near {status_near}")
 add(f"cell hold and2 near {status_near}")
 add(f"cell read_n or2 near {status_near}")
-for net in ("eco_access_low", "eco_access_n", "eco_load_n", "eco_load", "eco_hold", "eco_read_n"):
+for net in ("eco_access_low", "eco_access_n", "eco_load_n", "eco_load_local", "eco_hold_local", "eco_read_n_local"):
     add(f"net {net}")
 add(f"connect access_low A {high_address}")
 add(f"connect access_low B {request_n}")
@@ -121,13 +136,21 @@ add("connect load_n A eco_access_n")
 add(f"connect load_n B {write_n}")
 add("connect load_n Y eco_load_n")
 add("connect load A eco_load_n")
-add("connect load Y eco_load")
+add("connect load Y eco_load_local")
 add("connect hold A eco_load_n")
 add(f"connect hold B {reset_regs}")
-add("connect hold Y eco_hold")
+add("connect hold Y eco_hold_local")
 add("connect read_n A eco_access_n")
 add("connect read_n B reg_write")
-add("connect read_n Y eco_read_n")
+add("connect read_n Y eco_read_n_local")
+
+# Repeaters for the nets that reach every bit
+add("")
+add("# repeaters for the nets into every group")
+buffered("load_buffer", "buf", status_near, "eco_load_local", "eco_load")
+buffered("hold_buffer", "buf", status_near, "eco_hold_local", "eco_hold")
+buffered("read_n_buffer", "buf", status_near, "eco_read_n_local", "eco_read_n")
+buffered("kill_buffer", "buf", status_near, kill, "eco_kill")
 
 # Status of address 0x0007
 add("")
@@ -149,8 +172,12 @@ for bit in range(8):
     chip_id = flop(f"{regs}chip_id[{bit}]")
     add("")
     add(f"# LUMI_MASK[{bit}], stored true so that QN is its inverse")
-    add(f"cell lumi_mask_{bit} dff near {chip_id} clock clk_core")
-    add(f"cell lumi_mask_d_{bit} aoi22 near {chip_id}")
+    near = f"{far_groups[bit]}_tie_low" if bit in far_groups else chip_id
+    add(f"cell lumi_mask_{bit} dff near {near} clock clk_core")
+    add(f"cell lumi_mask_d_{bit} aoi22 near {near}")
+    if bit in far_groups:
+        buffered(f"write_data_n_{bit}", "inv", write_data.name, f"reg_write_data[{bit}]", f"eco_write_data_n_{bit}")
+        write_data_n = f"eco_write_data_n_{bit}"
     add(f"net eco_lumi_mask_d_{bit}")
     add(f"connect lumi_mask_d_{bit} A1 eco_load")
     add(f"connect lumi_mask_d_{bit} A2 {write_data_n}")
@@ -168,24 +195,43 @@ for bit in range(8):
     driver = cell_of(old_d)
     add("")
     add(f"# read data bit {bit} takes LUMI_MASK[{bit}] at address 0x0007")
-    add(f"cell read_data_{bit} oai22 near {read_flop}")
-    add(f"net eco_read_data_d_{bit}")
+    far = bit in far_groups
+    add(f"cell read_data_{bit} oai22 near {far_groups[bit] + '_tie_low' if far else read_flop}")
     if driver.cell.startswith("NOR2"):
         expect(driver, "NOR2", {"A": kill})
         value_n = driver.pins["B"]
     else:
         expect(driver, "OA21", {"B": kill_n})
-        add(f"cell read_value_n_{bit} nor2 near {read_flop}")
         value_n = f"eco_read_value_n_{bit}"
-        add(f"net {value_n}")
-        add(f"connect read_value_n_{bit} A {driver.pins['A1']}")
-        add(f"connect read_value_n_{bit} B {driver.pins['A2']}")
-        add(f"connect read_value_n_{bit} Y {value_n}")
-    add(f"connect read_data_{bit} A1 {kill}")
+        if far:
+            # Make the value near its OA21 and send it out through an
+            # INVx2, because the OA21 inputs have base loads and a NOR2x1
+            # is too weak for the strip.
+            add(f"cell read_value_{bit} or2 near {read_flop}")
+            add(f"net eco_read_value_{bit}")
+            add(f"connect read_value_{bit} A {driver.pins['A1']}")
+            add(f"connect read_value_{bit} B {driver.pins['A2']}")
+            add(f"connect read_value_{bit} Y eco_read_value_{bit}")
+            buffered(f"read_value_n_{bit}", "inv", read_flop, f"eco_read_value_{bit}", value_n)
+        else:
+            add(f"cell read_value_n_{bit} nor2 near {read_flop}")
+            add(f"net {value_n}")
+            add(f"connect read_value_n_{bit} A {driver.pins['A1']}")
+            add(f"connect read_value_n_{bit} B {driver.pins['A2']}")
+            add(f"connect read_value_n_{bit} Y {value_n}")
+    add(f"connect read_data_{bit} A1 eco_kill")
     add(f"connect read_data_{bit} A2 {value_n}")
     add(f"connect read_data_{bit} B1 eco_read_n")
     add(f"connect read_data_{bit} B2 lumi_mask_{bit}.QN")
-    add(f"connect read_data_{bit} Y eco_read_data_d_{bit}")
+    if far:
+        # Drive the far read data back through the group's INVx2 pair
+        add(f"net eco_read_data_n_{bit}")
+        add(f"connect read_data_{bit} Y eco_read_data_n_{bit}")
+        buffered(f"read_data_inverse_{bit}", "inv", f"read_data_{bit}", f"eco_read_data_n_{bit}", f"eco_read_data_p_{bit}")
+        buffered(f"read_data_buffer_{bit}", "inv", f"read_data_{bit}", f"eco_read_data_p_{bit}", f"eco_read_data_d_{bit}")
+    else:
+        add(f"net eco_read_data_d_{bit}")
+        add(f"connect read_data_{bit} Y eco_read_data_d_{bit}")
     add(f"disconnect {read_flop} D")
     add(f"connect {read_flop} D eco_read_data_d_{bit}")
 
@@ -195,7 +241,7 @@ valid_flop = flop(f"{adder}count_valid[0]")
 add("")
 add("# active-high reset for the count enables")
 add(f"cell count_reset inv near {valid_flop}")
-add("net eco_count_reset")
+add("net eco_count_reset_local")
 reset_adder = None
 for partition in range(8):
     valid = f"xcnt_valid[{partition}]"
@@ -224,15 +270,24 @@ for partition in range(8):
     if reset_adder is None:
         reset_adder = gates[0][2]
         add(f"connect count_reset A {reset_adder}")
-        add("connect count_reset Y eco_count_reset")
+        add("connect count_reset Y eco_count_reset_local")
+        buffered("count_reset_buffer", "buf", valid_flop, "eco_count_reset_local", "eco_count_reset")
     add("")
     add(f"# partition {partition} counts only while LUMI_MASK[{partition}] is set")
     near = " ".join(gate[0] for gate in gates[:2])
-    add(f"cell count_enable_{partition} nor2 near {near}")
-    add(f"net eco_count_enable_{partition}")
+    far = partition in far_groups
+    add(f"cell count_enable_{partition} nor2 near {far_groups[partition] + '_tie_low' if far else near}")
     add(f"connect count_enable_{partition} A eco_count_reset")
     add(f"connect count_enable_{partition} B lumi_mask_{partition}.QN")
-    add(f"connect count_enable_{partition} Y eco_count_enable_{partition}")
+    if far:
+        # Drive the far count enable back to its seven gates through the group's BUFx8
+        add(f"net eco_count_enable_local_{partition}")
+        add(f"connect count_enable_{partition} Y eco_count_enable_local_{partition}")
+        buffered(f"count_enable_buffer_{partition}", "buf", f"count_enable_{partition}",
+                 f"eco_count_enable_local_{partition}", f"eco_count_enable_{partition}")
+    else:
+        add(f"net eco_count_enable_{partition}")
+        add(f"connect count_enable_{partition} Y eco_count_enable_{partition}")
     for name, pin, reset_net, target in gates:
         if through_buffers(reset_net) != through_buffers(reset_adder):
             fail(f"{name} resets from {reset_net}")

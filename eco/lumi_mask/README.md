@@ -31,23 +31,37 @@ The change cuts these nets:
 
 The adder's count gates are AND3 gates of the partition's valid, the reset and the data bit. The valid net also feeds the `count_valid` gate, so the mask is applied on the reset input, which is private to the seven gated counts. For read data bits 1 to 7 the old D is an OA21 whose inverse is not on any net, so a NOR2 of its two OR inputs is added in front of the OAI22 (bit 0 is a NOR2 and needs none).
 
+Five of the eight spare groups stand within 60 um of the register block and the adder, and the other three 130 um to 230 um away along the strip. Each group holds one AOI22 and one OAI22, so three bits must take their gates from the far groups. Bits 1, 5 and 7 use groups 6, 7 and 5: their flip-flop, AOI22, OAI22 and count enable NOR2 are named near the group's tie cell, which holds them there. The gates of the change and the base cells that it loads are too weak for that much wire (up to 744 ps of slew against the limit of 320 ps without repeaters), so every net that crosses the strip is driven by a repeater:
+
+| Net | Repeater | Stands |
+| --- | --- | --- |
+| `eco_load`, `eco_hold`, `eco_read_n`, `eco_kill` (the buffered `u_top_regs/_0443_`) | BUFx8 | near the register block |
+| `eco_count_reset` | BUFx8 | near the adder |
+| `eco_count_enable_1`, `_5`, `_7` | BUFx8 after the far NOR2 | far group |
+| `eco_read_data_d_1`, `_5`, `_7` | INVx2 pair after the far OAI22 | far group |
+| `eco_write_data_n_1`, `_5`, `_7` | INVx2 on `reg_write_data[k]` | near the write data inverters |
+| `eco_read_value_n_1`, `_5`, `_7` | OR2 of the OA21 inputs and an INVx2, in place of the NOR2 | near the read data flip-flop |
+
+The far bits therefore take no base net across the strip, and the base cells that drive the write data and the OA21 inputs see one more near load each.
+
 | Spare kind | Used | Available |
 | --- | --- | --- |
 | dff (clk_core) | 8 | 15 |
 | aoi22 | 8 | 8 |
 | oai22 | 8 | 8 |
-| nor2 | 16 | 16 |
+| nor2 | 13 | 16 |
 | nand2 | 1 | 16 |
-| or2 | 2 | 8 |
+| or2 | 5 | 8 |
 | and2 | 2 | 8 |
-| inv | 2 | 16 |
-| total | 47 | |
+| inv | 14 | 16 |
+| buf | 8 | 8 |
+| total | 67 | |
 
-The patch uses every NOR2, AOI22 and OAI22 of the top, so a later change on this top will find none of them. Five of the eight spare groups stand within 60 um of the register block and the adder, and the other three 130 um to 230 um away along the strip. Twelve cells must therefore sit in the far groups whatever the choice.
+The patch uses every AOI22, OAI22 and BUFx8 of the top, so a later change on this top will find none of them.
 
 ## Choosing the spares
 
-`eco/choose_spares.py` first matches the cells of each kind (and for flip-flops each clock) to the free spares of that kind at the least total cost (the Hungarian method). A cell's cost is its distance to the mean of its near instances, times the number of nets on its pins, each counted once per existing pin that the change connects to it. It then moves a cell to a free spare, or swaps two cells of a kind, wherever that shortens the half perimeter of the change's nets, with the existing pins read from the DEF. On release 1.3 this takes the nets from 8,734 um to 6,539 um and places each far bit whole in one far group (flip-flop, AOI22, OAI22 and both NOR2 gates), so that its own nets stay local. A spare of the wrong kind, a flip-flop on another clock than its register's and a spare already used are refused, as before.
+`eco/choose_spares.py` first matches the cells of each kind (and for flip-flops each clock) to the free spares of that kind at the least total cost (the Hungarian method). A cell's cost is its distance to the mean of its near instances, times the number of nets on its pins, each counted once per existing pin that the change connects to it. It then moves a cell to a free spare, or swaps two cells of a kind, wherever that shortens the half perimeter of the change's nets, with the existing pins read from the DEF. On release 1.3 this takes the nets from 8,734 um to 6,539 um and places each far bit whole in one far group (flip-flop, AOI22, OAI22 and both NOR2 gates), so that its own nets stay local. A cell that names a spare or another new cell as a near instance, and every buffer and inverter, keeps its matched spare while the others move, because a shorter half perimeter would pull a repeater to the far end of its wire. A cell near another new cell is chosen last, at the free spare of its kind nearest that cell, which puts each far repeater in the group of the gate it follows. A spare of the wrong kind, a flip-flop on another clock than its register's and a spare already used are refused, as before.
 
 ## Layout
 
@@ -55,8 +69,8 @@ The layout step reads the routed base top and writes the variant `lumi_mask` of 
 
 | Step | Script | Result |
 | --- | --- | --- |
-| pin moves | `flow/eco_patch.py` | the base database with the spares' inputs taken off their tie nets and put on the logic, the cut pins moved, and the wiring of every changed net removed (`build/eco/lumi_mask/patched.odb` and `.def`) |
-| hold | `flow/eco_hold.py` | the patched DEF with every other signal and clock net turned into special wiring of exactly its shapes (`held.def`) |
+| pin moves | `flow/eco_patch.py` | the base database with the spares' inputs taken off their tie nets and put on the logic, the cut pins moved, and the wiring of every changed net removed except on the joined nets (`build/eco/lumi_mask/patched.odb` and `.def`, `joined_nets.txt`) |
+| hold | `flow/eco_hold.py` | the patched DEF with every other signal and clock net turned into special wiring of exactly its shapes, and a branch net for each joined net (`held.def`, `branches.txt`) |
 | route | `flow/eco_route.tcl` | the changed nets routed alone in a session started from `held.def` (`routed_M2_M4.odb` and `.def`) |
 | layer ranges | `flow/eco_route.sh` | the ranges in `ECO_LAYER_RANGES` tried lowest first, and held nets released where the router finds them in the way |
 | splice | `flow/eco_splice.py` | the routed wiring written into the patched database, `6_1_fill.odb` and the base's SDC in `build/flow/results/asap7/pcc_top/lumi_mask` |
@@ -66,7 +80,9 @@ The layout step reads the routed base top and writes the variant `lumi_mask` of 
 
 The router moves neighbouring wires and clock trunks when it routes on the routed database, whatever their wire type, so every net outside the change is held as special wiring while the changed nets are routed. The global router counts no special wiring against its capacity, so each held metal shape is also put down as an obstruction while it runs and removed before detailed routing. The scratch session starts from the DEF. A session started from the database is known to crash once its nets are made special, which was not tried here. A spare's pins were tied or open when the base was routed, so a held wire may cover every access point of a pin. The router then reports a short with that held net, and the route step releases the net (clears its wiring and routes it with the change) and routes again, up to three rounds for a range.
 
-The splice reads the routed wiring from the routed DEF's text and encodes it into the patched database as the DEF reader does, because the Python wire decoder cannot return a patch's offsets. Every spliced net is then compared shape by shape with the routed database.
+A net that only gains loads (a joined net) keeps every shape of its base wiring, because that wiring may run on M5 and above, which the change must leave exactly as it was. In the scratch session the joined net is held like any other net, and its driver pin and new pins are moved to a branch net (`eco_branch_N`), which is routed with the changed nets. The branch and the base wiring then meet on the driver's pin. If the router names a joined net in a violation, typically because its held wiring covers the access points of its own driver pin, the net is released like any other held net and routed again from its pins.
+
+The splice reads the routed wiring from the routed DEF's text and encodes it into the patched database as the DEF reader does, because the Python wire decoder cannot return a patch's offsets. A joined net is written again from the patched DEF's text of its base wiring, with the branch's paths after it. Every spliced net is then compared shape by shape with the routed database, and every joined net with its base wiring plus its branch.
 
 Timing is read as the flow's final report reads it: the base's SDC, the flow's RC setup with `flow/top_final_rc.tcl`, the kit's extraction, and the SPEF read once for each corner. Every endpoint that a path through a changed net reaches is reported for the ECO and for the base.
 
@@ -74,7 +90,7 @@ The record step fails on any of these:
 
 - a cell added, removed, resized or moved, or a change in the top's pins
 - a net outside the change whose DEF entry differs from the base's, or any change in the special nets
-- new wiring or vias on a layer outside the routed range and the pins' M1, and any change on V7, M8, V8, M9 or V9
+- new or lost wiring or vias on a layer outside the routed range and the pins' M1, and any change on V7, M8, V8, M9 or V9
 - a GDS top cell that places other cells, or a child cell that differs
 - a route violation or an unrouted changed net
 - negative slack at an endpoint of the change, or more slew or capacitance violations than the base
@@ -131,24 +147,19 @@ These runs were made on the routed top of release 1.3 with Yosys 0.69 and the in
 | patched (`build/eco/pcc_top_lumi_mask.v`) | 313 | 313 | equivalent |
 | routed top, unpatched | 313 | 239 | not equivalent: `lumi_mask` (register and port), `reg_status[0]` (register and port), `count_clusters`, `count_truncated` |
 
-The layout (`make eco-lumi-compare`) routes clean on M2 to M4 in the second round, after the held scan net `scan_spare_out_spare_01_dff_0_net` is released. Its record is `build/eco/lumi_mask/record.md`.
+The layout (`make eco-lumi-compare`, run lumi-mask-2) routes clean on M2 to M4 in the second round, after four held nets are released. Its record is `build/eco/lumi_mask/record.md`.
 
 | Figure | Base | ECO |
 | --- | --- | --- |
 | cells added, removed, resized or moved | | 0 |
 | nets outside the change with another DEF entry | | 0 |
-| nets rerouted (39 new, 64 changed, 1 released) | | 104 |
-| route violations | | 0 (1 before the release) |
-| routed wire, M2 / M3 / M4 | | 1,274 / 5,167 / 588 um, 2,336 vias |
-| signal layers changed in the GDS | | M2, M3, M4, V1 to V4 (and M1 in via enclosures), M5 by one removed piece |
-| M6 to M9, V5 to V9, grid | | unchanged |
-| setup at SS, worst through the change | +569.8 ps at `reg_read_data[7]` | +25.5 ps at `reg_read_data[7]` |
-| hold at FF, worst through the change | +14.5 ps | +7.6 ps at `reg_read_data[3]` |
-| setup at SS, whole top | +78.1 ps | +25.5 ps |
-| hold at FF, whole top | -2.0 ps at `u_partition_5/hit_in_data[55]` | -2.0 ps, same pin |
-| slew violations | 0 | 87 |
+| joined nets kept with a branch, nets routed again | | 36, 89 |
+| route violations | | 0 |
+| layers changed in the DEF and the GDS | | M1 to M4, V1 to V3 |
+| M5 to M9, V4 to V9, grid | | unchanged |
+| setup at SS, whole top | +78.1 ps | +78.1 ps |
+| hold at FF, whole top | -2.0 ps at `u_partition_5/hit_in_data[55]` | -1.9 ps, same pin |
+| slew violations | 0 | 21 |
 | capacitance violations | 0 | 0 |
 
-M5 and V4 change only where the old wiring of `u_top_regs/_0443_`, a net that the change joins, ran on M5 (two pieces and three vias) before it was routed again lower.
-
-The layout does not close. 87 pins exceed the 320 ps slew limit, up to 744 ps, on about 18 nets. They are the nets between the register block and the three far spare groups (130 um to 230 um away): the outputs of far NOR2x1 and OAI22x1 gates (`eco_count_enable_1`, `_5`, `_7`, `eco_read_data_d_1`, `_5`, `_7`), the write data and OA21 inputs of the far bits, driven by SDFHx1 and OAI22x1 cells of the base, and the shared nets that reach all far groups (`eco_hold`, `eco_load`, `eco_read_n`, `eco_count_reset`, `u_top_regs/_0443_`). A trial that routed the 20 nets longer than 80 um on M4 to M7 was worse (99 slew violations, up to 1,008 ps, and -21.4 ps of setup), because the extraction gives M5 more capacitance per um than M3 and the drivers are weak. The fix still to be made is a spare repeater at the weak end of each of these nets (a spare BUFx8 after each far count enable, an INVx2 pair after each far read data gate, and BUFx8 or INVx2 pairs near the register block for the nets into the far groups), which needs more repeaters near the register block than its five BUFx8 and eight free INVx2.
+The layout does not close yet. 21 pins exceed the 320 ps slew limit, up to 524 ps, on `eco_count_enable_7`, `eco_count_reset`, `eco_load`, `eco_count_enable_1` and the base net `u_packet_framer/net2796`. The nets from group 5 run 277 um to the adder and need a second repeater on the way.
