@@ -20,12 +20,10 @@ synth = "build/flow/results/asap7/pcc_top/lumi_mask_synth/1_2_yosys.v"
 odb = "$eco_results/6_final.odb"
 gds = "$eco_results/6_final.gds"
 
-# M5 and up are held until the ECO's route shows which layers it changed.
-# Then hold every layer it left alone, and M8, M9 and their vias in any case.
-# V4 stays free, so that a new connection can land on M5 metal that its net
-# already has.
+# The change is routed on M2 to M4, and a net that it only joins keeps its
+# base wiring, so V4 and every layer above it are held.
 [frozen]
 start = "build/flow/results/asap7/pcc_top/base/6_final.odb"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "LUMI_MASK is added to the routed release top in metal alone. Its logic uses spare cells where they stand and its connections are routed below M5, so the grid, the clock delivery and every wire from M5 up must stay as they were"
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "LUMI_MASK is added to the routed release top in metal alone. Its logic uses spare cells where they stand and its connections are routed on M2 to M4, so the grid, the clock delivery, every wire from M5 up and the vias from M4 up must stay as they were"
