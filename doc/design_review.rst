@@ -395,3 +395,14 @@ the sign-off runs of both levels and their own checks.
      - Open. Spare buffers and inverter pairs as repeaters at the weak
        ends, and the logic placed so that fewer nets cross the strip.
      - The sign-off ``electrical`` check of the change.
+   * - L13
+     - A net that the change only joins to a new pin loses its whole wiring
+       when its pins move, and the scratch route draws it again on the
+       routed layers, so a layer above them changes where the old wiring
+       ran (``u_top_regs/_0443_`` on M5 and V4 in run lumi-mask-1).
+     - high
+     - A joined net keeps every base shape. Its driver pin and new pins
+       form a branch net in the scratch session, and the branch is spliced
+       onto the base wiring, with a check that the net draws exactly both.
+     - The sign-off ``frozen`` check of the change with V4 to V9 and M5 to
+       M9 held (17 of 17 on run lumi-mask-2).
