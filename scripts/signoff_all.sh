@@ -111,7 +111,7 @@ start_step slvt-share make --no-print-directory slvt-share \
     PCC_SLVT_ODBS="$results/pcc_partition/base/6_final.odb $results/pcc_top/base/6_final.odb"
 start_step flat-timing make --no-print-directory flat-timing
 start_step eco-base-check make --no-print-directory eco-base-check
-start_step eco-flow make --no-print-directory eco-lumi-final PCC_CORES="$cores"
+start_step eco-flow make --no-print-directory eco-lumi-prove eco-synth eco-lumi-final PCC_CORES="$cores"
 for level in partition top; do
     start_step instance-counts-$level make --no-print-directory instance-counts \
         PCC_COUNT_ODB=$results/pcc_$level/base/6_final.odb
