@@ -973,8 +973,9 @@ patched copy, whose description ``make eco-source`` writes into
 ``build/eco/source/designs/pcc_top.json`` with every run pointed at the
 copy's cases. Its synthesised netlist is the top's synthesis run on the
 patched copy (``make eco-synth``), and its layout is the top's flow variant
-``lumi_mask``. In run eco-1 (``runs/eco-1.rst``), coverage of the patched
-copy reached 888 of 890 lines and 373 of 375 branches, as many missed as on
+``lumi_mask``. In the sign-off trial of run lumi-mask-1
+(``runs/lumi-mask-1.rst``), coverage of the patched copy reached 888 of 890
+lines and 373 of 375 branches, as many missed as on
 the frozen top (882 of 884 and 370 of 372), so the six new lines and three
 new branches are all covered, and the mutants check caught 28 of 30 and 19
 of 20. Its draw matches the

@@ -149,7 +149,8 @@ the scratch build lacked the top's cut partition LEF, which a flow build
 has. Every other check read passed: ``slack`` (33 of 33 at every mode and
 corner), ``equiv`` against the resynthesised patched RTL, ``rtl``,
 ``gatesim`` (24 of 24), ``lvs``, ``ir``, ``clocks``, ``crossings``,
-``structure``, ``placement``, ``grid``, ``bench``, ``coverage`` and
+``structure``, ``placement``, ``grid``, ``bench``, ``coverage`` (99.78% of
+lines and 99.47% of branches, 888 of 890 and 373 of 375) and
 ``mutants`` (28 of 30 and 19 of 20). The kit's deck in ``drc`` (2,944 s, on 450 of
 the die's 2,250 windows) finds the same places:
 
