@@ -153,10 +153,10 @@ eco-lumi-route: eco-lumi-netlist eco-lumi-views
 	  ECO_BASE_SDC=$(ECO_TOP_RESULTS)/6_final.sdc,$(ECO_WORK)/route_layers.txt $(ECO_WORK)/patched.odb $(ECO_WORK)/routed_*.odb $(ECO_WORK)/routed_*.def \
 	  $(PCC_ROOT)/flow/eco_splice.py $(ECO_TOP_RESULTS)/6_final.sdc,$(ECO_RESULTS)/6_1_fill.odb,)
 
-# Timing of the ECO and of the base from the routed extraction, at both
-# corners: the paths through every changed net, and the base at the same
-# endpoints
-ECO_TIMING_RUN = $(PCC_ORFS_eco) run RUN_SCRIPT=$(PCC_ROOT)/flow/eco_timing.tcl
+# Timing of the ECO and of the base from the routed extraction, at the
+# sign-off's three corners: the paths through every changed net, and the
+# base at the same endpoints
+ECO_TIMING_RUN = $(PCC_ORFS_eco) run RUN_SCRIPT=$(PCC_ROOT)/flow/eco_timing.tcl CORNERS="slow typical fast"
 ECO_TIMING_INPUTS = $(PCC_ROOT)/flow/eco_timing.tcl $(PCC_ROOT)/flow/top_final_rc.tcl $(PCC_ROOT)/flow/set_rc.tcl
 eco-lumi-timing: eco-lumi-route
 	$(call eco_step,timing_eco,$(ECO_TIMING_RUN) RUN_LOG_NAME_STEM=eco_timing_eco ECO_TIMING_TAG=eco \

@@ -8,6 +8,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 PREFIX = "eco report"
+CORNERS = ("slow", "typical", "fast")
 HELD_LAYERS = ("V7", "M8", "V8", "M9", "V9")
 
 
@@ -179,7 +180,7 @@ def read_timing(path):
             rows[fields[2]] = values
         elif len(fields) == 4 and fields[1] == "both":
             summary[f"{fields[1]} {fields[2]}"] = fields[3]
-        elif len(fields) >= 5 and fields[1] in ("slow", "fast", "both"):
+        elif len(fields) >= 5 and fields[1] in ("slow", "typical", "fast", "both"):
             summary[f"{fields[1]} {fields[2]} {fields[3]}"] = fields[4]
     return rows, summary
 
@@ -398,14 +399,18 @@ def main():
         out("| --- | --- | --- | --- |")
         for fields in violated[:12]:
             out(f"| `{fields[0]}` | {fields[1]} | {fields[2]} | {fields[3]} |")
-    out("\nEvery endpoint of a path through a changed net, worst slack in ps:\n")
-    out("| Endpoint | Slow setup | Slow hold | Fast setup | Fast hold |")
-    out("| --- | --- | --- | --- | --- |")
+    out("\nEvery endpoint of a path through a changed net, worst slack in ps, base / ECO:\n")
+    keys = [f"{corner} {delay}" for corner in CORNERS for delay in ("max", "min")]
+    out("| Endpoint | " + " | ".join(f"{corner.capitalize()} {'setup' if delay == 'max' else 'hold'}"
+                                      for corner, delay in (key.split() for key in keys)) + " |")
+    out("| --- |" + " --- |" * len(keys))
     if not eco_rows:
         problems.append("no endpoint timing for the ECO")
     for endpoint, values in sorted(eco_rows.items()):
         cells = []
-        for key in ("slow max", "slow min", "fast max", "fast min"):
+        for key in keys:
+            if key not in values:
+                problems.append(f"{endpoint} has no {key} slack in the ECO's timing report")
             old = base_rows.get(endpoint, {}).get(key, "-")
             new = values.get(key, "-")
             cells.append(f"{old} / {new}")

@@ -18,7 +18,8 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $work/timing_$tag.spef
-foreach corner {slow fast} { read_spef -corner $corner $work/timing_$tag.spef }
+# One set of RC rules serves every corner
+foreach corner $::env(CORNERS) { read_spef -corner $corner $work/timing_$tag.spef }
 
 set report [open $work/timing_$tag.txt w]
 proc record {line {show 1}} {
@@ -41,7 +42,7 @@ proc worst {paths} {
 }
 
 # Report the whole top at each corner
-foreach corner {slow fast} {
+foreach corner $::env(CORNERS) {
   foreach {check delay} {setup max hold min} {
     lassign [worst [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1]] slack endpoint
     record "$tag $corner $check worst $slack $endpoint"
@@ -67,7 +68,7 @@ if {[info exists ::env(ECO_TIMING_NETS)]} {
       continue
     }
     set line "$tag net $name"
-    foreach corner {slow fast} {
+    foreach corner $::env(CORNERS) {
       foreach delay {max min} {
         lassign [worst [find_timing_paths -through $net -path_delay $delay -scenes $corner -group_path_count 1]] slack endpoint
         append line " $corner $delay $slack $endpoint"
@@ -93,7 +94,7 @@ if {[llength $endpoints] > 0} {
       continue
     }
     set line "$tag endpoint $name"
-    foreach corner {slow fast} {
+    foreach corner $::env(CORNERS) {
       foreach delay {max min} {
         lassign [worst [find_timing_paths -to $pin -path_delay $delay -scenes $corner -group_path_count 1]] slack endpoint
         append line " $corner $delay $slack"
