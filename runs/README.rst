@@ -530,6 +530,16 @@ tool's lines, the diagnosis and the fix.
      - not run
      - 20,883
      - 67.6% at the start
+   * - lumi-mask-3, top
+     - far count enables near the adder on the true mask, relays in the strip, 72 spares
+     - routed (router 0 violations); cheap sign-off checks: ``electrical`` (0 slew pins), ``slack``, ``frozen`` 18 of 18 and ``equiv`` pass
+     - +78.1 (whole top)
+     - 0
+     - +8.4 (sign-off)
+     - not run
+     - not run
+     - 20,883
+     - 67.6% at the start
 
 Records
 -------
@@ -571,3 +581,4 @@ Records
 * ``release-9.rst``: make signoff from an empty build folder at ``2613cdf`` (release 1.3, the spare cells); SIGNOFF PASS at both levels
 * ``lumi-mask-1.rst``: the luminosity mask in metal on release run 9's routed top, its first layout and sign-off trial; slew, M5 and routing spacing open
 * ``lumi-mask-2.rst``: joined nets keep their base wiring and the nets across the strip get spare repeaters; M5 and above held, 21 slew pins open
+* ``lumi-mask-3.rst``: the far partitions' count enables near the adder and relays in the strip; no slew pin left, the cheap sign-off checks pass

@@ -102,10 +102,26 @@ add = lines.append
 
 # Spare groups of the far bits
 # Five spare groups stand near the register block and the adder, so three
-# bits take their flip-flop, AOI22, OAI22 and count enable from the far
-# groups along the strip. Their cells are held to the group by naming its
-# tie cell as the near instance, and their repeaters follow them.
+# bits take their flip-flop, AOI22 and OAI22 from the far groups along the
+# strip. Their cells are held to the group by naming its tie cell as the
+# near instance, and their repeaters follow them.
 far_groups = {1: "spare_06", 5: "spare_07", 7: "spare_05"}
+
+# Groups held for the strip's wire
+# The roots of the nets into every group stay in groups 0, 2, 3 and 4, with
+# the kill root in group 4 where the strip starts, because the chooser
+# would otherwise match one of them to the BUFx8 of group 1, on the adder's
+# side of the register block. Group 7 relays the load and hold nets and
+# bit 7's write data on to group 5. The count enables of partitions 1 and 7
+# stand in groups 2 and 4, the near groups closest to groups 6 and 5, and
+# bit 7's read data is repeated in group 4, which keeps those runs to
+# 192 um or less on one driver.
+root_groups = {"load": "spare_02", "hold": "spare_00", "read_n": "spare_03", "kill": "spare_04"}
+strip_group = "spare_07"
+strip_bits = [bit for bit, group in far_groups.items() if group in ("spare_05", strip_group)]
+enable_groups = {1: "spare_02", 7: "spare_04"}
+read_relay_groups = {7: "spare_04"}
+write_relay_groups = {7: "spare_07"}
 
 
 def buffered(name, kind, near, source, loads_net):
@@ -114,6 +130,16 @@ def buffered(name, kind, near, source, loads_net):
     add(f"net {loads_net}")
     add(f"connect {name} A {source}")
     add(f"connect {name} Y {loads_net}")
+
+
+def relayed(name, kind, near, source, loads_net):
+    """A two-input gate with both inputs on source, used as a buffer."""
+    add(f"cell {name} {kind} near {near}")
+    add(f"net {loads_net}")
+    add(f"connect {name} A {source}")
+    add(f"connect {name} B {source}")
+    add(f"connect {name} Y {loads_net}")
+
 
 # Decode of address 0x0007
 status_near = status_flop
@@ -146,11 +172,13 @@ add("connect read_n Y eco_read_n_local")
 
 # Repeaters for the nets that reach every bit
 add("")
-add("# repeaters for the nets into every group")
-buffered("load_buffer", "buf", status_near, "eco_load_local", "eco_load")
-buffered("hold_buffer", "buf", status_near, "eco_hold_local", "eco_hold")
-buffered("read_n_buffer", "buf", status_near, "eco_read_n_local", "eco_read_n")
-buffered("kill_buffer", "buf", status_near, kill, "eco_kill")
+add("# repeaters for the nets into every group, and relays in the strip")
+buffered("load_buffer", "buf", f"{root_groups['load']}_tie_low", "eco_load_local", "eco_load")
+buffered("hold_buffer", "buf", f"{root_groups['hold']}_tie_low", "eco_hold_local", "eco_hold")
+buffered("read_n_buffer", "buf", f"{root_groups['read_n']}_tie_low", "eco_read_n_local", "eco_read_n")
+buffered("kill_buffer", "buf", f"{root_groups['kill']}_tie_low", kill, "eco_kill")
+relayed("load_relay", "or2", f"{strip_group}_tie_low", "eco_load", "eco_load_strip")
+relayed("hold_relay", "and2", f"{strip_group}_tie_low", "eco_hold", "eco_hold_strip")
 
 # Status of address 0x0007
 add("")
@@ -175,16 +203,38 @@ for bit in range(8):
     near = f"{far_groups[bit]}_tie_low" if bit in far_groups else chip_id
     add(f"cell lumi_mask_{bit} dff near {near} clock clk_core")
     add(f"cell lumi_mask_d_{bit} aoi22 near {near}")
-    if bit in far_groups:
+    if bit in write_relay_groups:
+        # Send the write data true from the spare BUFx8 and invert it in the relay group
+        buffered(f"write_data_{bit}", "buf", write_data.name, f"reg_write_data[{bit}]", f"eco_write_data_{bit}")
+        relayed(f"write_data_n_{bit}", "nand2", f"{write_relay_groups[bit]}_tie_low", f"eco_write_data_{bit}",
+                f"eco_write_data_n_{bit}")
+        write_data_n = f"eco_write_data_n_{bit}"
+    elif bit in far_groups:
         buffered(f"write_data_n_{bit}", "inv", write_data.name, f"reg_write_data[{bit}]", f"eco_write_data_n_{bit}")
         write_data_n = f"eco_write_data_n_{bit}"
     add(f"net eco_lumi_mask_d_{bit}")
-    add(f"connect lumi_mask_d_{bit} A1 eco_load")
+    strip = "_strip" if bit in strip_bits else ""
+    add(f"connect lumi_mask_d_{bit} A1 eco_load{strip}")
     add(f"connect lumi_mask_d_{bit} A2 {write_data_n}")
-    add(f"connect lumi_mask_d_{bit} B1 eco_hold")
+    add(f"connect lumi_mask_d_{bit} B1 eco_hold{strip}")
     add(f"connect lumi_mask_d_{bit} B2 lumi_mask_{bit}.QN")
     add(f"connect lumi_mask_d_{bit} Y eco_lumi_mask_d_{bit}")
     add(f"connect lumi_mask_{bit} D eco_lumi_mask_d_{bit}")
+
+# Mask of the far bits across the strip
+# Invert QN beside the far flip-flop with a NAND2 and send the true mask to
+# the count enable through the group's BUFx8.
+mask_nets = {}
+for bit in sorted(far_groups):
+    add("")
+    add(f"# true LUMI_MASK[{bit}] from {far_groups[bit]} to the adder")
+    add(f"cell mask_invert_{bit} nand2 near lumi_mask_{bit}")
+    add(f"net eco_mask_local_{bit}")
+    add(f"connect mask_invert_{bit} A lumi_mask_{bit}.QN")
+    add(f"connect mask_invert_{bit} B lumi_mask_{bit}.QN")
+    add(f"connect mask_invert_{bit} Y eco_mask_local_{bit}")
+    buffered(f"mask_buffer_{bit}", "buf", f"mask_invert_{bit}", f"eco_mask_local_{bit}", f"eco_mask_{bit}")
+    mask_nets[bit] = f"eco_mask_{bit}"
 
 # Read data bits
 for bit in range(8):
@@ -228,7 +278,8 @@ for bit in range(8):
         add(f"net eco_read_data_n_{bit}")
         add(f"connect read_data_{bit} Y eco_read_data_n_{bit}")
         buffered(f"read_data_inverse_{bit}", "inv", f"read_data_{bit}", f"eco_read_data_n_{bit}", f"eco_read_data_p_{bit}")
-        buffered(f"read_data_buffer_{bit}", "inv", f"read_data_{bit}", f"eco_read_data_p_{bit}", f"eco_read_data_d_{bit}")
+        near = f"{read_relay_groups[bit]}_tie_low" if bit in read_relay_groups else f"read_data_{bit}"
+        buffered(f"read_data_buffer_{bit}", "inv", near, f"eco_read_data_p_{bit}", f"eco_read_data_d_{bit}")
     else:
         add(f"net eco_read_data_d_{bit}")
         add(f"connect read_data_{bit} Y eco_read_data_d_{bit}")
@@ -241,7 +292,7 @@ valid_flop = flop(f"{adder}count_valid[0]")
 add("")
 add("# active-high reset for the count enables")
 add(f"cell count_reset inv near {valid_flop}")
-add("net eco_count_reset_local")
+add("net eco_count_reset")
 reset_adder = None
 for partition in range(8):
     valid = f"xcnt_valid[{partition}]"
@@ -270,24 +321,25 @@ for partition in range(8):
     if reset_adder is None:
         reset_adder = gates[0][2]
         add(f"connect count_reset A {reset_adder}")
-        add("connect count_reset Y eco_count_reset_local")
-        buffered("count_reset_buffer", "buf", valid_flop, "eco_count_reset_local", "eco_count_reset")
+        add("connect count_reset Y eco_count_reset")
     add("")
     add(f"# partition {partition} counts only while LUMI_MASK[{partition}] is set")
     near = " ".join(gate[0] for gate in gates[:2])
-    far = partition in far_groups
-    add(f"cell count_enable_{partition} nor2 near {far_groups[partition] + '_tie_low' if far else near}")
-    add(f"connect count_enable_{partition} A eco_count_reset")
-    add(f"connect count_enable_{partition} B lumi_mask_{partition}.QN")
-    if far:
-        # Drive the far count enable back to its seven gates through the group's BUFx8
-        add(f"net eco_count_enable_local_{partition}")
-        add(f"connect count_enable_{partition} Y eco_count_enable_local_{partition}")
-        buffered(f"count_enable_buffer_{partition}", "buf", f"count_enable_{partition}",
-                 f"eco_count_enable_local_{partition}", f"eco_count_enable_{partition}")
+    if partition in far_groups:
+        # Gate the far partition beside the adder on the true mask, which
+        # comes across the strip from the far group. Every NOR2 near the
+        # adder is taken, so the gate is an AND2 of the reset and the mask.
+        if partition in enable_groups:
+            near = f"{enable_groups[partition]}_tie_low"
+        add(f"cell count_enable_{partition} and2 near {near}")
+        add(f"connect count_enable_{partition} A {reset_adder}")
+        add(f"connect count_enable_{partition} B {mask_nets[partition]}")
     else:
-        add(f"net eco_count_enable_{partition}")
-        add(f"connect count_enable_{partition} Y eco_count_enable_{partition}")
+        add(f"cell count_enable_{partition} nor2 near {near}")
+        add(f"connect count_enable_{partition} A eco_count_reset")
+        add(f"connect count_enable_{partition} B lumi_mask_{partition}.QN")
+    add(f"net eco_count_enable_{partition}")
+    add(f"connect count_enable_{partition} Y eco_count_enable_{partition}")
     for name, pin, reset_net, target in gates:
         if through_buffers(reset_net) != through_buffers(reset_adder):
             fail(f"{name} resets from {reset_net}")

@@ -27,41 +27,55 @@ The change cuts these nets:
 | --- | --- | --- |
 | `u_top_regs/_0237_` (status D) | D of `u_top_regs/reg_status[0]$_SDFF_PN0_` | AND2 with "not an access to 0x0007" |
 | `u_top_regs/_0221_` to `_0228_` (read data D) | D of `u_top_regs/reg_read_data[7:0]` | OAI22 that ORs in the mask on a read of 0x0007 |
-| `net2460` at the count gates | reset input of the 7 AND3 gates of `count_clusters` and `count_truncated` of each partition (56 pins) | NOR2 of the active-high reset and the inverted mask bit |
+| `net2460` at the count gates | reset input of the 7 AND3 gates of `count_clusters` and `count_truncated` of each partition (56 pins) | NOR2 of the active-high reset and the inverted mask bit, or for a far partition an AND2 of `net2460` and the true mask bit |
 
 The adder's count gates are AND3 gates of the partition's valid, the reset and the data bit. The valid net also feeds the `count_valid` gate, so the mask is applied on the reset input, which is private to the seven gated counts. For read data bits 1 to 7 the old D is an OA21 whose inverse is not on any net, so a NOR2 of its two OR inputs is added in front of the OAI22 (bit 0 is a NOR2 and needs none).
 
-Five of the eight spare groups stand within 60 um of the register block and the adder, and the other three 130 um to 230 um away along the strip. Each group holds one AOI22 and one OAI22, so three bits must take their gates from the far groups. Bits 1, 5 and 7 use groups 6, 7 and 5: their flip-flop, AOI22, OAI22 and count enable NOR2 are named near the group's tie cell, which holds them there. The gates of the change and the base cells that it loads are too weak for that much wire (up to 744 ps of slew against the limit of 320 ps without repeaters), so every net that crosses the strip is driven by a repeater:
+Five of the eight spare groups stand within 60 um of the register block and the adder, and the other three 130 um to 280 um away along the strip. Each group holds one AOI22 and one OAI22, so three bits must take their gates from the far groups. Bits 1, 5 and 7 use groups 6, 7 and 5: their flip-flop, AOI22 and OAI22 are named near the group's tie cell, which holds them there.
 
-| Net | Repeater | Stands |
-| --- | --- | --- |
-| `eco_load`, `eco_hold`, `eco_read_n`, `eco_kill` (the buffered `u_top_regs/_0443_`) | BUFx8 | near the register block |
-| `eco_count_reset` | BUFx8 | near the adder |
-| `eco_count_enable_1`, `_5`, `_7` | BUFx8 after the far NOR2 | far group |
-| `eco_read_data_d_1`, `_5`, `_7` | INVx2 pair after the far OAI22 | far group |
-| `eco_write_data_n_1`, `_5`, `_7` | INVx2 on `reg_write_data[k]` | near the write data inverters |
-| `eco_read_value_n_1`, `_5`, `_7` | OR2 of the OA21 inputs and an INVx2, in place of the NOR2 | near the read data flip-flop |
+The count enables of all eight partitions stand near the adder, so the count reset and the count enables stay in the near groups and only the mask crosses the strip. Every near NOR2 is taken by the five near count enables, the four read value gates and the decode, so a far partition is gated by an AND2 of `net2460` and the true mask. A NAND2 with both inputs on QN inverts the mask beside the far flip-flop, and the group's BUFx8 sends it to the AND2.
 
-The far bits therefore take no base net across the strip, and the base cells that drive the write data and the OA21 inputs see one more near load each.
+The strip's wire is resistive enough that the slew at the far end grows with the square of the run, whatever drives it. In run lumi-mask-2 a BUFx8 reached 524 ps over 273 um and an INVx2 320 ps over 254 um, against the limit of 320 ps. A net that crosses the strip is therefore driven by a strong spare at its start and, where a run from the near groups to group 5 would exceed about 190 um, handed on by a second spare in group 7 or group 4 on the way. Group 4 is the near group closest to the strip, and group 7 stands 90 um from group 5.
+
+| Net | Driver | Stands | Loads | Longest run |
+| --- | --- | --- | --- | --- |
+| `eco_load` | BUFx8 | group 2 | 6 AOI22 and the relay | 192 um to group 7 |
+| `eco_load_strip` | OR2x2, both inputs on `eco_load` | group 7 | AOI22 of groups 7 and 5 | 91 um |
+| `eco_hold` | BUFx8 | group 0 | 6 AOI22 and the relay | 166 um to group 6 |
+| `eco_hold_strip` | AND2x2, both inputs on `eco_hold` | group 7 | AOI22 of groups 7 and 5 | 91 um |
+| `eco_read_n` | BUFx8 | group 3 | 8 OAI22 | 231 um to group 5 |
+| `eco_kill` (the buffered `u_top_regs/_0443_`) | BUFx8 | group 4 | 8 OAI22 | 189 um to group 6 |
+| `eco_mask_1`, `_5`, `_7` | BUFx8 after the NAND2 | far group | count enable AND2 in groups 2, 1 and 4 | 169, 186 and 192 um |
+| `eco_count_enable_1`, `_5`, `_7` | AND2x2 | groups 2, 1 and 4 | 7 AND3 | 35, 10 and 77 um |
+| `eco_read_data_d_1`, `_5` | INVx2 pair after the far OAI22 | far group | read data flip-flop | 179 and 166 um |
+| `eco_read_data_p_7`, `eco_read_data_d_7` | INVx2 after the far OAI22, then INVx2 | groups 5 and 4 | INVx2, read data flip-flop | 191 and 63 um |
+| `eco_write_data_n_1`, `_5` | INVx2 on `reg_write_data[k]` | near the write data inverters | AOI22 | 168 and 187 um |
+| `eco_write_data_7`, `eco_write_data_n_7` | BUFx8 on `reg_write_data[7]`, then NAND2, both inputs on `eco_write_data_7` | groups 1 and 7 | NAND2, AOI22 | 186 and 90 um |
+| `eco_read_value_n_1`, `_5`, `_7` | OR2 of the OA21 inputs and an INVx2, in place of the NOR2 | near the read data flip-flop | OAI22 | 170, 143 and 233 um |
+| `eco_count_reset` | INVx2 | group 1 | 5 NOR2 in groups 0 to 4 | 86 um |
+
+A run is the distance along the rows and the strip from the driver to its farthest load. Two nets into group 5, `eco_read_n` and `eco_read_value_n_7`, still run over 230 um on one driver, because group 7 has no free non-inverting spare left after the relays. Bit 7's write data leaves the near groups true, from the BUFx8 of group 1 that the count reset no longer needs, and a NAND2 in group 7 inverts it for the AOI22. The count reset now loads only the near groups and needs no BUFx8. The far bits take no base net across the strip, and the base cells that drive the write data and the OA21 inputs see one more near load each, as does `net2460` with the three AND2 gates.
+
+The placements that the wire needs are held in `make_change.py` by naming a group's tie cell as the near instance: the four BUFx8 roots in groups 0, 2, 3 and 4 (the chooser would otherwise match one of them to the BUFx8 of group 1, on the adder's side of the register block), the relays in group 7, the count enables of partitions 1 and 7 in groups 2 and 4, and the second inverter of bit 7's read data in group 4.
 
 | Spare kind | Used | Available |
 | --- | --- | --- |
 | dff (clk_core) | 8 | 15 |
 | aoi22 | 8 | 8 |
 | oai22 | 8 | 8 |
-| nor2 | 13 | 16 |
-| nand2 | 1 | 16 |
-| or2 | 5 | 8 |
-| and2 | 2 | 8 |
-| inv | 14 | 16 |
+| nor2 | 10 | 16 |
+| nand2 | 5 | 16 |
+| or2 | 6 | 8 |
+| and2 | 6 | 8 |
+| inv | 13 | 16 |
 | buf | 8 | 8 |
-| total | 67 | |
+| total | 72 | |
 
 The patch uses every AOI22, OAI22 and BUFx8 of the top, so a later change on this top will find none of them.
 
 ## Choosing the spares
 
-`eco/choose_spares.py` first matches the cells of each kind (and for flip-flops each clock) to the free spares of that kind at the least total cost (the Hungarian method). A cell's cost is its distance to the mean of its near instances, times the number of nets on its pins, each counted once per existing pin that the change connects to it. It then moves a cell to a free spare, or swaps two cells of a kind, wherever that shortens the half perimeter of the change's nets, with the existing pins read from the DEF. On release 1.3 this takes the nets from 8,734 um to 6,539 um and places each far bit whole in one far group (flip-flop, AOI22, OAI22 and both NOR2 gates), so that its own nets stay local. A cell that names a spare or another new cell as a near instance, and every buffer and inverter, keeps its matched spare while the others move, because a shorter half perimeter would pull a repeater to the far end of its wire. A cell near another new cell is chosen last, at the free spare of its kind nearest that cell, which puts each far repeater in the group of the gate it follows. A spare of the wrong kind, a flip-flop on another clock than its register's and a spare already used are refused, as before.
+`eco/choose_spares.py` first matches the cells of each kind (and for flip-flops each clock) to the free spares of that kind at the least total cost (the Hungarian method). A cell's cost is its distance to the mean of its near instances, times the number of nets on its pins, each counted once per existing pin that the change connects to it. It then moves a cell to a free spare, or swaps two cells of a kind, wherever that shortens the half perimeter of the change's nets, with the existing pins read from the DEF. On release 1.3 this takes the change's nets from 5,452 um to 5,076 um in 19 moves and swaps. A cell that names a spare or another new cell as a near instance, and every buffer and inverter, keeps its matched spare while the others move, because a shorter half perimeter would pull a repeater to the far end of its wire. A cell near another new cell is chosen last, at the free spare of its kind nearest that cell, which puts each far bit's NAND2, BUFx8 and read data inverters in the group of its flip-flop and OAI22. A spare of the wrong kind, a flip-flop on another clock than its register's and a spare already used are refused, as before.
 
 ## Layout
 
@@ -147,19 +161,23 @@ These runs were made on the routed top of release 1.3 with Yosys 0.69 and the in
 | patched (`build/eco/pcc_top_lumi_mask.v`) | 313 | 313 | equivalent |
 | routed top, unpatched | 313 | 239 | not equivalent: `lumi_mask` (register and port), `reg_status[0]` (register and port), `count_clusters`, `count_truncated` |
 
-The layout (`make eco-lumi-compare`, run lumi-mask-2) routes clean on M2 to M4 in the second round, after four held nets are released. Its record is `build/eco/lumi_mask/record.md`.
+The layout (`make eco-lumi-compare`, run lumi-mask-3) routes clean on M2 to M4 in the second round, after four held nets are released. Its record is `build/eco/lumi_mask/record.md`.
 
 | Figure | Base | ECO |
 | --- | --- | --- |
 | cells added, removed, resized or moved | | 0 |
 | nets outside the change with another DEF entry | | 0 |
-| joined nets kept with a branch, nets routed again | | 36, 89 |
+| joined nets kept with a branch, nets routed again | | 36, 94 |
 | route violations | | 0 |
 | layers changed in the DEF and the GDS | | M1 to M4, V1 to V3 |
 | M5 to M9, V4 to V9, grid | | unchanged |
 | setup at SS, whole top | +78.1 ps | +78.1 ps |
-| hold at FF, whole top | -2.0 ps at `u_partition_5/hit_in_data[55]` | -1.9 ps, same pin |
-| slew violations | 0 | 21 |
+| setup at SS, through the change | | +108.2 ps at `reg_read_data[7]` |
+| hold at FF, whole top | -2.0 ps at `u_partition_5/hit_in_data[55]` | -2.0 ps, same pin |
+| hold at FF, through the change | | +8.4 ps at `reg_read_data[3]` |
+| slew violations | 0 | 0 |
 | capacitance violations | 0 | 0 |
+| worst slew on a net of the change, SS | | 277 ps on `eco_read_n` at group 5 |
+| slew of `u_packet_framer/net2796`, SS | 203 ps | 210 ps |
 
-The layout does not close yet. 21 pins exceed the 320 ps slew limit, up to 524 ps, on `eco_count_enable_7`, `eco_count_reset`, `eco_load`, `eco_count_enable_1` and the base net `u_packet_framer/net2796`. The nets from group 5 run 277 um to the adder and need a second repeater on the way.
+The hold of -2.0 ps at `u_partition_5/hit_in_data[55]` is the base's own and is the same in the variant. The change's sign-off configuration passes `electrical`, `slack`, `frozen` and `equiv` on this layout. Its `routing` check (the spacing between new and held wires) and `drc` were not run on it.
