@@ -392,9 +392,15 @@ the sign-off runs of both levels and their own checks.
        long wire, and the nets that fan out to every group break the slew
        limit (87 pins in run lumi-mask-1, up to 744 ps against 320 ps).
      - high
-     - Open. Spare buffers and inverter pairs as repeaters at the weak
-       ends, and the logic placed so that fewer nets cross the strip.
-     - The sign-off ``electrical`` check of the change.
+     - The far partitions' counts are gated beside the adder, so that only
+       the mask crosses the strip, and each net of more than about 190 um
+       down the strip has a second driver in a far group. The slew grows
+       with the square of the run on M3, so a stronger driver alone does
+       not help. A new wire beside a base net also adds its coupling to
+       that net's slew (``u_packet_framer/net2796``, 203 to 325 ps in run
+       lumi-mask-2).
+     - The sign-off ``electrical`` check of the change (run lumi-mask-3, 0
+       pins over the limit).
    * - L13
      - A net that the change only joins to a new pin loses its whole wiring
        when its pins move, and the scratch route draws it again on the
