@@ -319,8 +319,9 @@ the sign-off runs of both levels and their own checks.
        group at the ring logic holds a ``clk_ring`` flip-flop. The chooser
        of a later change must refuse a flip-flop on another clock than the
        register it implements.
-     - ``make spare-lists``; for the change itself, a refusal shown on a
-       bad input and the sign-off ``crossings`` check (release 1.4).
+     - ``make spare-lists``; ``make eco-choose-test`` in CI (a ``clk_ring``
+       flip-flop given to a mask bit is refused); the sign-off
+       ``crossings`` check of the change (runs lumi-mask-1 and -3).
    * - L6
      - With only M8 and M9 held, any change on M1 to M7 passes, so layers
        that a record calls unchanged are unconfirmed. An incremental route
@@ -330,7 +331,10 @@ the sign-off runs of both levels and their own checks.
      - Route only the changed nets, in a scratch session from the DEF with
        the held nets as special wires, splice them back, and list every
        layer claimed unchanged under the change's frozen layers.
-     - The sign-off ``frozen`` check of the change (release 1.4).
+     - The sign-off ``frozen`` check of the change, which compares every
+       held net and layer with the base top (17 of 17 on run lumi-mask-2,
+       18 of 18 on run lumi-mask-3; it failed on run lumi-mask-1, whose
+       M5 wiring had moved, see L13).
    * - L7
      - A fresh ``make signoff`` rebuilds the partition, and the stream
        writer stamps the time into the GDS, so a hash of the partition's
@@ -338,8 +342,8 @@ the sign-off runs of both levels and their own checks.
      - medium
      - Compare the text views by sha256 and the GDS by content, with the
        BGNLIB and BGNSTR time stamps cleared (``eco/compare_views.py``).
-     - ``make eco-base-test`` (new time stamps compare equal, a moved box
-       is refused); ``make eco-base-check`` in the release 1.4 run.
+     - ``make eco-base-test`` in CI (new time stamps compare equal, a moved
+       box is refused); ``make eco-base-check`` in ``make signoff``.
    * - L8
      - The mutants check draws from each expression's text, so a new
        register's few lines are unlikely to be drawn, and a target that
@@ -348,7 +352,8 @@ the sign-off runs of both levels and their own checks.
      - Directed tests that fail on the unpatched RTL and coverage of the
        patched RTL cover the new logic, and CI runs the change's coverage
        and mutants checks too.
-     - The change's bench, coverage and mutants checks in CI (release 1.4).
+     - The change's bench, coverage and mutants checks in CI, and
+       ``make eco-tests-unpatched`` and ``make eco-bench-faults``.
    * - L9
      - A non-default rule of twice the minimum width on M5 or M7 breaks the
        kit's rules M5.W.3 and M7.W.3 wherever the router draws a piece of
