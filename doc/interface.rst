@@ -627,8 +627,9 @@ unless a ring reset cuts the request (see Resets).
      - Done. A write has taken effect, and a read returns its data
    * - 1
      - Error. The node is 9 to 15, the address is not in the node's map, the
-       request writes a read-only register, the node's core domain is in
-       reset, or the request came while a late frame is out (below)
+       request writes a read-only register, the node's ring side sees its
+       core reset (see Resets), or the request came while a late frame is
+       out (below)
    * - 2
      - Busy. A module-counter read that could not be served (see Module
        counters)
@@ -647,7 +648,7 @@ these ``clk_ring`` edges after the edge that takes the request:
      - Answer at edge
    * - Served by node 0 to 8, status 0, 1 or 2
      - 21
-   * - To a node whose core domain is in reset
+   * - To a node whose ring side sees the core reset as the frame ends
      - 18
    * - To node 9 to 15
      - 13
@@ -656,11 +657,18 @@ these ``clk_ring`` edges after the edge that takes the request:
    * - While a late frame is out
      - 0, status 1
 
-The first figure includes the handshake with the core domain, so it depends
-on the ratio and the phase of the two clocks. None of the figures depends on
-the node's position, because every frame travels the whole ring. A
-module-counter read that waits for the counter pipeline takes longer by the
-wait (see Module counters).
+The first figure includes the handshake with the core domain, so at other
+clock periods it depends on the ratio and the phase of the two clocks. At the
+nominal periods it is 21 whatever the phase of the two clocks. None of the
+figures depends on the node's position, because every frame travels the
+whole ring. A module-counter read that waits for the counter pipeline takes
+longer by the wait (see Module counters).
+
+A request whose node sees the core reset while it waits for the core domain
+is answered with status 1 no later than a served answer would be: edge 21 at
+the nominal periods, later by a module-counter wait. Such answers come at edges 19
+to 21 at the nominal periods, and no figure beyond that bound is given for
+them.
 
 After a time-out the late frame may still come back. Until it has come back
 and been discarded, or the ring has been reset, ``ring_req_ready`` stays 1,
@@ -883,8 +891,9 @@ Registers of a partition (node p+1)
      - 0
      - Sent hits of module m with ``hit_out_cluster_start`` = 1
 
-The module counters are cleared by a sweep that ends 64 cycles after the
-core reset, and ``STATUS`` [0] turns 1 when it ends.
+The module counters are cleared by a sweep that ends at the 64th rising
+edge of ``clk_core`` counted from the one at which the core logic works again
+(see Resets). ``STATUS`` [0] is 1 from then on.
 
 Register reads and counter updates
 ----------------------------------
@@ -996,12 +1005,17 @@ Where requests meet
    * - A ring request while a late frame is out
      - Status 1 in the next cycle, with no frame sent (see Register ring)
    * - A ring access during a core reset of its node
-     - Status 1 without a handshake. A write may or may not have taken
-       effect before the reset, and the reset clears the register anyway
+     - Status 1 without a handshake when the node's ring side sees the reset
+       as the frame ends or while the node waits (see Resets). A request
+       whose frame ends after the ring side sees the release is performed
+       after the reset. A write answered with status 1 may or may not have
+       taken effect before the reset, and the reset clears the register
+       anyway
    * - A ring request during a ring reset
      - Not taken, because ``ring_req_ready`` is 0
    * - A ring reset during a request
-     - See Resets. A write in it may or may not take effect
+     - See Resets. A write in it may or may not take effect. If the write
+       takes effect, it does so before the ring logic works again
    * - A core reset during a readout packet
      - The packet stops without its CRC word. The first packet after the
        reset is for nibble 0, with flag bit 0
@@ -1031,14 +1045,17 @@ high.
 
 The ring side of each node sees the core reset through a two-stage
 synchronizer on ``clk_ring``, up to 3 ``clk_ring`` cycles after the core logic
-enters the reset and until up to 3 ``clk_ring`` cycles after it leaves it. A
-request held by a node whose core logic is in reset is answered with status
-1 once the ring side sees the reset, and a request that reaches the node in
-those last cycles after the release is answered with status 1 as well.
+enters the reset and until up to 3 ``clk_ring`` cycles after it leaves it.
+The node judges its core's reset in the ``clk_ring`` cycle after a frame's
+last word has arrived, and in every cycle while it waits for the core domain.
+If its ring side sees the reset at either point, the request is answered with
+status 1 and is not performed. Otherwise it is performed, so a request that
+arrives in the last cycles of a reset can be performed after the reset, and a
+write then stays.
 
-A request in progress at a ring reset gets no answer unless its answer is
-launched at the first or second ``clk_ring`` edge after the pin falls. The
-late frame, if any, is discarded by the ring reset.
+A request in progress at a ring reset is answered if its answer is launched
+at the first or second ``clk_ring`` edge after the pin falls, and otherwise
+gets no answer. The late frame, if any, is discarded by the ring reset.
 
 Each reset must be held low for at least 4 cycles of ``clk_ring`` (80 ns) with
 both clocks running, so that the other domain sees it and every handshake

@@ -114,9 +114,12 @@ read row k by cycle 4 + k, so the reader stays ahead.
 
 At 22 hits a crossing, which is one word every cycle, the drain keeps pace:
 after a 25-hit crossing the next one starts with L = 3 and reads 22 hits,
-which leaves L at 3. No sustained load truncates, and only a crossing above
-25 hits followed by a non-empty crossing loses hits, which ``xcnt_truncated``,
-the ring counters and ``lumi_truncated`` report.
+which leaves L at 3. A steady 22 hits a crossing never truncates. A crossing
+that starts with lag L and is followed by a crossing with hits loses the hits
+above 25 - L. An uneven load can therefore truncate at an average of one word
+a cycle: 25, 23, 18 and 22 hits repeating lose one hit of each 23-hit
+crossing. ``xcnt_truncated``, the ring counters and ``lumi_truncated`` report
+each crossing that loses hits.
 
 Cluster counter
 ~~~~~~~~~~~~~~~
@@ -180,8 +183,10 @@ addressed to it passes the access to the core domain by a four-phase request
 and acknowledge handshake through two-stage synchronizers. The ring side
 starts a new request only when it sees the acknowledge low, so a handshake
 cut by a ring reset always ends cleanly. The node also synchronizes the core
-reset into ``clk_ring`` and answers with an error, without a handshake, while
-its core domain is in reset.
+reset into ``clk_ring`` and answers with an error, without a handshake, when
+its ring side sees that reset in the cycle after a frame's last word or while
+it waits for the core domain (Citadel-PCC interface document, section
+Resets).
 
 Top
 ---
